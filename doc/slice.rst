@@ -1,0 +1,113 @@
+Slice microarchitecture
+=======================
+
+Each slice takes 16x16 guard tiles from the top, fetches the source samples
+that the tiles project onto into its source cache, and filters them in
+``LANES_PER_SLICE`` lanes (2 in the built design). Lane ``l`` computes tile
+rows ``l``, ``l + 2`` and so on, one sample per cycle, so a tile takes 128
+cycles when nothing stalls.
+
+Units
+-----
+
+================  ==========================================================
+Unit              Work
+================  ==========================================================
+tile queue        two tile descriptors, a credit back to the top for each
+                  entry that frees
+tile walker       footprint of the next tile, tag allocation, read requests,
+                  the barrier that starts a tile in the lanes
+cache tags        32 row-group entries shared by both lanes
+fill path         request descriptors, the fill input register, the
+                  per-bank tail register and the shared bank write register
+lane (x2)         projection, tap folding, tag check, bank read and
+                  alignment, filter, row buffer
+row output        alternates between the lanes' finished rows
+================  ==========================================================
+
+Source cache
+------------
+
+Each lane has four banks, one 256x128 SRAM each. Bank ``k`` holds the lines
+``y`` of the padded source image with ``y mod 4 = k``. A row group is the four
+lines ``4i`` to ``4i + 3``, one in each bank, over a window of 72 positions
+starting at ``x0``, a multiple of 32. The group sits in one of 32 slots, and
+word ``k`` (0 to 7) of a slot is bank address ``8 slot + k``. Word ``k`` holds
+the samples ``x0 + 9k`` to ``x0 + 9k + 11``, sample ``j`` of the word in bits
+``10j+9`` to ``10j``, with bits 127 to 120 zero. Any four adjacent samples that
+start at ``x0 + 9k + o``, ``0 <= o <= 8``, lie in word ``k`` at offset ``o``.
+
+Both lanes keep identical copies: every fill write goes to bank ``k`` of both
+lanes in the same cycle.
+
+Tags
+~~~~
+
+A tag entry holds the plane, the source face, the group index ``i``, ``x0``,
+the range of beat columns ``[c_lo, c_hi]`` (relative to ``x0``, 0 to 2) that
+the slot holds, and two pins, one for the tile in the lanes and one for the
+next tile. Only words that lie wholly inside the held columns are valid: words
+0 to 2 need column 0, word 3 columns 0 and 1, words 4 and 5 column 1, words 6
+and 7 columns 1 and 2. ``cfg_clear`` invalidates every entry.
+
+Fill
+~~~~
+
+For each row group that the next tile needs, the walker looks up the tags:
+
+- A hit whose columns cover the need pins the entry.
+- A hit that lacks columns is fetched again over the union of what it holds and
+  what is needed, so the fetched columns are always one contiguous range that
+  starts where the old one did or further left. This reloads each bank's tail
+  register before the word that straddles two beats.
+- A miss takes an unpinned slot, invalid ones first, then in rotating order,
+  and fetches the needed columns.
+
+A fetch issues one read per line and column, lines ``4i`` to ``4i + 3`` of the
+first column, then of the next. Beats of one slice return in request order, so
+beats for one bank are at least four cycles apart. The fill path writes up to
+three words of one beat in three successive cycles after the bank write
+register: a beat of column 0 writes words 0 to 2, column 1 words 3 to 5 and
+column 2 words 6 and 7. The tail register of the bank keeps samples 27 to 31 of
+a column 0 beat and 54 to 63 of a column 1 beat for the straddling words.
+
+A fill write to bank ``k`` takes that bank's SRAMs for the cycle. A lane that
+needs to read bank ``k`` in that cycle stalls for one cycle, and the others go
+on.
+
+Barrier and release
+~~~~~~~~~~~~~~~~~~~
+
+The walker issues the reads of the next tile while the lanes compute the
+current one. The lanes start a tile only when every beat that tile needs has
+been written to the banks. When both lanes have finished a tile, its pins are
+dropped, so a row group is refilled only after both lanes have released it. A
+slot pinned by either tile is never taken.
+
+Lane pipeline
+-------------
+
+============  ==============================================================
+Stage         Work
+============  ==============================================================
+P1 to Pn      guard position, reciprocal, two multiplies, rotation
+T             tap folding, tag check (the tile's slot map), word address,
+              nine-way offset
+R             read of each bank whose word changed or whose held word was
+              overwritten, nine-way alignment
+H1, H2        horizontal products, then sums, for four lines
+V1, V2        vertical products, then sum, rounding, clamping, output
+============  ==============================================================
+
+Each bank of each lane keeps its last word in a word register with the word's
+address and a valid bit. A fill write to that address clears the bit. A bank is
+read when the address changes or the bit is clear.
+
+Tap folding
+~~~~~~~~~~~
+
+For each axis the window start is ``ws = clamp(i - 1, 0, N_p - 4)`` and window
+sample ``j`` gets the sum of the coefficients of the taps that clamp onto
+sample ``ws + j``. Folded coefficients stay within -12 and 127, so they fit in
+eight signed bits, and the filter never sees a sample outside the face
+interior.

@@ -1,0 +1,26 @@
+// Behavioral model of the 256x128 SRAM macro, with plain writes.
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [0:255];
+
+  // A write cycle returns the old word. A cycle without access leaves
+  // rd_out unknown, as the macro does, so that no design may rely on it.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
