@@ -121,8 +121,9 @@ size ``N`` and guard width ``G``. Chroma is 4:2:0, so ``N_p = N/2`` and
 
 where ``base_p``, ``stride_p`` and ``pitch_p`` come from the configuration.
 The face interior is the square ``G_p <= x, y < G_p + N_p``. Every other sample
-of the padded image is a guard sample. The block reads only interior samples
-and writes only guard samples.
+of the padded image is a guard sample. The block writes only guard samples and
+uses only interior samples, although its reads are whole beats that can cover
+guard samples next to the interior.
 
 Command packets
 ---------------
@@ -331,7 +332,9 @@ A tile row ``ty`` in the top or bottom band (``ty < G_p/16`` or
 ``ty >= (G_p + N_p)/16``) is one segment of ``W_p/16`` tiles. A tile row in
 the side band has two segments, the left one (``tx < G_p/16``) and the right
 one (``tx >= (G_p + N_p)/16``). Each segment is cut from the left into runs of
-at most four tiles. The run is the unit of dispatch and of writing.
+at most four tiles. The run is the unit of dispatch and of writing. A slice
+can be given its next run as soon as every tile of its current run has been
+sent to it.
 
 Order
 ~~~~~
@@ -375,10 +378,11 @@ Case                                          Outcome
 Two slices request a read in one cycle        The read arbiter grants them in rotating order.
                                               The order is free; each slice's beats return
                                               in its own request order.
-A pad write and a source read of one address  Cannot happen with a valid configuration, which
-                                              keeps interiors and guards apart. If base
-                                              addresses overlap, the order between them is
-                                              free and the read may see old or new data.
+A pad write and a source read of one address  Happens in every pad command: a read beat of a
+                                              face's first or last column can cover guard
+                                              samples that the same command writes. The order
+                                              between them is free. No tap ever uses such a
+                                              sample, since taps are clamped to the interior.
 Configuration packet during a pad command     Accepted into the shadow, used from the next
                                               pad command on.
 Pad command during a pad command              Held (``tready`` 0) until the first finishes.

@@ -81,8 +81,26 @@ Barrier and release
 The walker issues the reads of the next tile while the lanes compute the
 current one. The lanes start a tile only when every beat that tile needs has
 been written to the banks. When both lanes have finished a tile, its pins are
-dropped, so a row group is refilled only after both lanes have released it. A
-slot pinned by either tile is never taken.
+dropped, so a slot is given to another row group only after both lanes have
+released it. A slot pinned by either tile is never taken.
+
+A group that the current tile holds may be widened for the next tile by the
+union refetch while the lanes read it. The refetch writes the same samples
+again into the words that the lanes use, so their data do not change, and
+each write clears the held word of its address.
+
+The protocol model (Murphi) fixed these points:
+
+- The slot map is a handshake. The walker offers the next tile's map only
+  after the lanes have taken the previous one, since a tile whose groups all
+  hit passes its barrier at once.
+- The next tile's pins become the current ones when the lanes take its map.
+- ``tile_done`` follows the drop of the tile's pins, so a ``cfg_clear`` after
+  the last ``tile_done`` never meets a release in flight.
+- ``cfg_clear`` reaches the walker, the tags, the fill path and both lanes in
+  the same cycle, and the first tile of the pad command comes after it.
+- The top counts credits, since two ``tile_credit`` pulses can come before it
+  takes one.
 
 Lane pipeline
 -------------

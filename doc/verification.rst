@@ -1,0 +1,70 @@
+Verification
+============
+
+The block is verified at the top level by a self-checking testbench, written
+from the specification and the interface note, which runs in Verilator for
+sign-off. Unit benches check the lane datapath, the slice and the top's units
+on their own. The cache's fill and release protocol is model-checked in
+Murphi, and a Python reference model defines the output bit by bit and
+predicts the throughput.
+
+The workload
+------------
+
+The workload pads six 128x128 faces with a 32-sample luma band and a
+16-sample chroma band, 184,320 guard samples in 720 tiles (80 luma tiles and
+20 tiles of each chroma plane per face).
+
+=================  =======================  ==========  ========
+Plane              Base                     Pitch       Stride
+=================  =======================  ==========  ========
+0 (Y)              ``0x00_0000_0000``       384         73,728
+1 (Cb)             ``0x00_0010_0000``       192         18,432
+2 (Cr)             ``0x00_0020_0000``       192         18,432
+=================  =======================  ==========  ========
+
+The adjacency is that of the usual cube-map faces +X, -X, +Y, -Y, +Z and -Z.
+Each entry is (neighbor face, neighbor edge, flip) for the top, right, bottom
+and left edges of the face.
+
+====  ===========  ===========  ===========  ===========
+Face  Top          Right        Bottom       Left
+====  ===========  ===========  ===========  ===========
+0     (2, 1, 1)    (5, 3, 0)    (3, 1, 0)    (4, 1, 0)
+1     (2, 3, 0)    (4, 3, 0)    (3, 3, 1)    (5, 1, 0)
+2     (5, 0, 1)    (0, 0, 1)    (4, 0, 0)    (1, 0, 0)
+3     (4, 2, 0)    (0, 2, 0)    (5, 2, 1)    (1, 2, 1)
+4     (2, 2, 0)    (0, 3, 0)    (3, 0, 0)    (1, 1, 0)
+5     (2, 0, 1)    (1, 3, 0)    (3, 2, 1)    (0, 1, 0)
+====  ===========  ===========  ===========  ===========
+
+The reference model's tests check this table against 3-D ray casting of a
+cube. For every guard sample of the workload the projected position lies
+within 0.032 samples of the ray-cast one, and within 0.047 at full size.
+
+Protocol model
+--------------
+
+Two Murphi models check the source cache's fill and release protocol with two
+cache slots, three row groups on two faces, two beat columns, two lanes and
+three tiles per pad command. The first models the messages between walker,
+tags, fill path and lanes, and treats a message that a state does not expect
+as an error. The second models the pipeline cycle by cycle with the tags, pins,
+column ranges, bank words and their versions, the word registers with their
+valid bits, the 6-cycle fill and two faces in a corner tile. Both check
+ownership (no slot is refilled while pinned), data (every word a lane uses has
+the version that its tag names), order (beats return in request order) and
+deadlock. ``make model`` runs them.
+
+===================  ===========  ========  =======
+Model                States       Time      Result
+===================  ===========  ========  =======
+messages             24,963,755   57 s      no error
+pipeline             1,970,766    3 s       no error
+===================  ===========  ========  =======
+
+The pipeline model leaves out the four banks, the eight words over three
+columns, the projection, and more than two samples per lane. Each property was
+seen to fail on a broken copy of the model: a barrier at the beat's arrival, a
+held word that a fill does not clear, a refetch without the union rule, one
+slot only (deadlock), tags not cleared, and a lost beat order.
