@@ -235,7 +235,8 @@ two). Quantities are given for plane ``p`` with ``N_p`` and ``G_p``.
 Guard position
 ~~~~~~~~~~~~~~
 
-For a guard sample at padded position ``(x, y)`` let ``fx = x - G_p`` and
+Only guard samples are projected. For a guard sample at padded position
+``(x, y)`` let ``fx = x - G_p`` and
 ``fy = y - G_p``. Its horizontal overhang ``uh`` and vertical overhang ``uv``
 are given in half samples, so they are odd:
 
@@ -314,8 +315,9 @@ Phase   C0    C1    C2    C3
 ======  ====  ====  ====  ====
 
 The table is the Catmull-Rom kernel (a = -0.5) at phase/16, scaled by 64 and
-rounded, with the rounding error of each phase added to its largest tap so
-that every phase sums to 64.
+rounded to the nearest integer with ties to even (phases 4 and 12 have exact
+ties), with the rounding error of each phase added to its largest tap so that
+every phase sums to 64.
 
 Write stream
 ------------

@@ -126,6 +126,6 @@ Tap folding
 
 For each axis the window start is ``ws = clamp(i - 1, 0, N_p - 4)`` and window
 sample ``j`` gets the sum of the coefficients of the taps that clamp onto
-sample ``ws + j``. Folded coefficients stay within -12 and 127, so they fit in
+sample ``ws + j``. Folded coefficients stay within -5 and 72, so they fit in
 eight signed bits, and the filter never sees a sample outside the face
-interior.
+interior. The register between stages R and H1 belongs to the lane.
