@@ -117,9 +117,29 @@ H1, H2        horizontal products, then sums, for four lines
 V1, V2        vertical products, then sum, rounding, clamping, output
 ============  ==============================================================
 
+The pipeline has two enables, each with its own clock gate. The front stages
+(P1 to T) hold while stage T waits for the next tile's slot map and send
+bubbles on, and the later stages (R to V2 and the row buffer) hold only for a
+fill write to a bank that R needs or a full row buffer. One enable for all
+stages would deadlock, since the map of the next tile comes only after the
+current tile's last sample has passed R. Stage T takes three registers in the
+built design: the positions, the tap folding, and the tag check with the word,
+offset and bank addresses, whose register drives the SRAM pins.
+
 Each bank of each lane keeps its last word in a word register with the word's
 address and a valid bit. A fill write to that address clears the bit. A bank is
 read when the address changes or the bit is clear.
+
+The groups of window line 0 and of window line 3 can have different ``x0``
+(in a corner tile, or where two fetches chose different windows), so each has
+its own word, offset and aligner, and every line takes the aligner of its
+group. A lane ignores ``map_valid`` in the cycle of its ``tile_released`` and
+until it has seen it low.
+
+Rows leave the slice on ``row_`` in order, lines 0 to 15 of each tile and tile
+by tile, alternating between the lanes. ``rreq_ready`` and ``row_ready`` drive
+the two-entry skid buffers behind the output registers directly. In the slice
+``test_mode`` holds the reset released, as at the top.
 
 Tap folding
 ~~~~~~~~~~~

@@ -1,0 +1,195 @@
+// Stage R of a lane: the four cache banks, their word registers and the nine-way alignment.
+module zpad_lane_banks #(
+  parameter int TAG_WIDTH = 14
+) (
+  input  logic                  clk,
+  input  logic                  back_clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  advance,
+  input  logic                  clear,
+
+  // sample with its bank addresses
+  input  logic                  address_valid,
+  input  logic [7:0]            address_bank [4],
+  input  logic [3:0]            address_offset_first,
+  input  logic [3:0]            address_offset_last,
+  input  logic [1:0]            address_first_bank,
+  input  logic signed [7:0]     address_coefficient_x [4],
+  input  logic signed [7:0]     address_coefficient_y [4],
+  input  logic [TAG_WIDTH-1:0]  address_tag,
+  input  logic                  address_last,
+  output logic                  fill_conflict,   // a fill takes a bank that the sample must read
+  output logic                  release_tile,    // the tile's last sample leaves stage R
+
+  // fill writes
+  input  logic [3:0]            fill_write_valid,
+  input  logic [7:0]            fill_write_address [4],
+  input  logic [127:0]          fill_write_data [4],
+
+  // aligned window for the filter
+  output logic                  window_valid,
+  output logic [9:0]            window_sample [4][4],
+  output logic signed [7:0]     window_coefficient_x [4],
+  output logic signed [7:0]     window_coefficient_y [4],
+  output logic [TAG_WIDTH-1:0]  window_tag
+);
+
+  // READ DECISION
+  logic [3:0] need_read;
+  logic [3:0] bank_read;
+  logic [3:0] held_valid;
+  logic [7:0] held_address [4];
+  logic [3:0] fill_hits_held;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      need_read[bank]      = address_valid && (!held_valid[bank] || (held_address[bank] != address_bank[bank]));
+      fill_hits_held[bank] = fill_write_valid[bank] && (fill_write_address[bank] == held_address[bank]);
+    end
+  end
+
+  assign fill_conflict = |(need_read & fill_write_valid);
+  assign bank_read     = need_read & {4{advance}};
+
+  // HELD WORDS
+  logic [3:0] read_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      read_done  <= '0;
+    end else begin
+      read_done <= bank_read;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (clear) begin
+          held_valid[bank] <= 1'b0;
+        end else if (bank_read[bank]) begin
+          held_valid[bank] <= 1'b1;
+        end else if (fill_hits_held[bank]) begin
+          held_valid[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank_read[bank]) begin
+        held_address[bank] <= address_bank[bank];
+      end
+    end
+  end
+
+  // BANKS
+  logic [127:0] read_data [4];
+  logic [127:0] bank_word [4];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic         word_clk;
+    logic [127:0] word;
+
+    zpad_sram_256x128 u_sram (
+      .clk   (clk),
+      .ce    (fill_write_valid[bank] | bank_read[bank]),
+      .we    (fill_write_valid[bank]),
+      .addr  (fill_write_valid[bank] ? fill_write_address[bank] : address_bank[bank]),
+      .wdata (fill_write_data[bank]),
+      .rdata (read_data[bank])
+    );
+
+    // The word register loads only in the cycle after a read, when the SRAM output is defined.
+    zpad_clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (read_done[bank]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= read_data[bank];
+    end
+
+    assign bank_word[bank] = read_done[bank] ? read_data[bank] : word;
+  end
+
+  // READ STAGE
+  logic                 read_valid;
+  logic [3:0]           read_offset_first;
+  logic [3:0]           read_offset_last;
+  logic [1:0]           read_first_bank;
+  logic signed [7:0]    read_coefficient_x [4];
+  logic signed [7:0]    read_coefficient_y [4];
+  logic [TAG_WIDTH-1:0] read_tag;
+  logic                 read_last;
+
+  always_ff @(posedge back_clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= address_valid;
+    end
+  end
+
+  always_ff @(posedge back_clk) begin
+    read_offset_first  <= address_offset_first;
+    read_offset_last   <= address_offset_last;
+    read_first_bank    <= address_first_bank;
+    read_coefficient_x <= address_coefficient_x;
+    read_coefficient_y <= address_coefficient_y;
+    read_tag           <= address_tag;
+    read_last          <= address_last;
+  end
+
+  assign release_tile = read_valid & read_last & advance;
+
+  // ALIGNMENT
+  // The two groups of a window may have different x0, so each has its own offset and aligner.
+  logic [9:0] sample_first [4][4];
+  logic [9:0] sample_last [4][4];
+  logic [9:0] sample [4][4];
+
+  zpad_align u_align_first (
+    .bank_word  (bank_word),
+    .offset     (read_offset_first),
+    .first_bank (read_first_bank),
+    .sample     (sample_first)
+  );
+
+  zpad_align u_align_last (
+    .bank_word  (bank_word),
+    .offset     (read_offset_last),
+    .first_bank (read_first_bank),
+    .sample     (sample_last)
+  );
+
+  always_comb begin
+    for (int line = 0; line < 4; line++) begin
+      if (3'(line) + {1'b0, read_first_bank} < 3'd4) begin
+        sample[line] = sample_first[line];
+      end else begin
+        sample[line] = sample_last[line];
+      end
+    end
+  end
+
+  always_ff @(posedge back_clk) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+    end else begin
+      window_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge back_clk) begin
+    window_sample        <= sample;
+    window_coefficient_x <= read_coefficient_x;
+    window_coefficient_y <= read_coefficient_y;
+    window_tag           <= read_tag;
+  end
+
+  // CHECKS
+  held_word_not_filled: assert property (@(posedge clk) disable iff (!rst_n) !(|(fill_hits_held & held_valid & ~need_read & {4{address_valid}})));
+
+endmodule
