@@ -1,0 +1,74 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = zpad_top
+export DESIGN_NICKNAME = zpad_top
+
+# INPUTS
+TOP_NETLIST ?= $(PROJECT_DIR)/build/top_flow/synth/zpad_top.v
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/slice_flow/views
+export VERILOG_FILES = $(TOP_NETLIST)
+export SDC_FILE      = $(firstword $(wildcard $(PROJECT_DIR)/constraints/zpad_top_flow.sdc) \
+                                   $(PROJECT_DIR)/constraints/zpad_top_func.sdc)
+
+# LIBRARIES
+export CORNER        = WC
+export ASAP7_USE_VT  = LVT SLVT RVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(SLICE_VIEWS)/zpad_slice.lef
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(SLICE_VIEWS)/zpad_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(SLICE_VIEWS)/zpad_slice_fast.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(SLICE_VIEWS)/zpad_slice_slow.lib
+
+# FLOORPLAN
+# The die is sized from the slice abstract in the floorplan hook.
+export SLICE_CHANNEL_UM  = 10
+export SPINE_UM          = 60
+export BAND_UM           = 20
+export SRAM_PIN_CHANNEL_UM = 12
+export CHANNEL_MOUTH_UM    = 60
+export BAND_REACH_UM       = 100
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACE_HALO    = 0 0
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export REMOVE_ABC_BUFFERS  = 0
+
+# POWER GRID
+export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/power_layers.tcl
+
+# LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PINS
+export IO_PLACER_H     = M4 M6
+export IO_PLACER_V     = M5 M7
+# The 185 west pins share a 10 um channel mouth, so pins take every track.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# PLACEMENT
+export PLACE_DENSITY                 = 0.65
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/release_regions.tcl
+# Port registers sit at their pins, and a port buffer would have no row to go
+# to while the regions hold.
+export DONT_BUFFER_PORTS             = 1
+export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_repair.tcl
+export TNS_END_PERCENT               = 100
+export SKIP_REPORT_METRICS           = 1
