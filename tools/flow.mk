@@ -1,0 +1,42 @@
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+THREADS ?= 8
+
+# SYNTHESIS
+SLICE_RTL ?= $(wildcard rtl/*.sv)
+SLICE_SYNTH = build/synth/zpad_slice
+SLICE_NETLIST = $(SLICE_SYNTH)/zpad_slice.v
+
+$(SLICE_NETLIST): $(SLICE_RTL) constraints/zpad_slice_func.sdc tools/synth.tcl
+	mkdir -p $(SLICE_SYNTH)
+	$(GATESYN) --run-record $(SLICE_SYNTH)/run.json tools/synth.tcl zpad_slice $(SLICE_SYNTH) \
+	  constraints/zpad_slice_func.sdc $(SLICE_RTL) > $(SLICE_SYNTH)/synth.log 2>&1
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(SLICE_SYNTH)/synth.log
+
+# LAYOUT
+# The stock flow runs on the router's own binary. The netlist and its
+# constraints are handed in as the results of synthesis, so make never reruns
+# that step.
+SLICE_FLOW = build/slice_flow
+SLICE_RESULTS = $(SLICE_FLOW)/results/asap7/zpad_slice/base
+SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
+  WORK_HOME=$(CURDIR)/$(SLICE_FLOW) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  -o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.sdc
+ODB_TO_DEF = $(LAYPNR) -threads $(THREADS) -exit $(CURDIR)/flow/common/write_def.tcl
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) constraints/zpad_slice_flow.sdc constraints/zpad_slice_func.sdc
+	mkdir -p $(SLICE_RESULTS)
+	rm -f $(SLICE_RESULTS)/1_synth.*
+	cp $(SLICE_NETLIST) $@
+	cp constraints/zpad_slice_flow.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+
+$(SLICE_RESULTS)/2_floorplan.def: $(SLICE_RESULTS)/1_2_yosys.v flow/slice/config.mk \
+  flow/slice/macro_place.tcl flow/slice/pdn.tcl flow/slice/scan_swap.tcl
+	rm -f $(SLICE_RESULTS)/2_* $(SLICE_RESULTS)/3_*
+	$(SLICE_ORFS) floorplan
+	ODB_FILE=$(SLICE_RESULTS)/2_floorplan.odb DEF_FILE=$@ $(ODB_TO_DEF)
+
+$(SLICE_RESULTS)/3_place.def: $(SLICE_RESULTS)/2_floorplan.def flow/slice/pin_place.tcl flow/slice/scan_stitch.tcl
+	rm -f $(SLICE_RESULTS)/3_*
+	$(SLICE_ORFS) place place_repair_timing
+	ODB_FILE=$(SLICE_RESULTS)/3_6_place_repair_timing.odb DEF_FILE=$@ $(ODB_TO_DEF)
