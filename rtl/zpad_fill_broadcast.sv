@@ -1,0 +1,67 @@
+// Read data path from the frame-port R register in the band to one broadcast register for all slices.
+module zpad_fill_broadcast (
+  input  logic         clk,
+  input  logic         rst_n,          // local synchronous reset
+  input  logic         scan_en,
+
+  // FRAME PORT R CHANNEL
+  input  logic         rvalid,         // already qualified by rready
+  input  logic [1:0]   rid,
+  input  logic [511:0] rdata,
+  input  logic [1:0]   rresp,
+
+  // SLICES
+  output logic [3:0]   fill_valid,
+  output logic [511:0] fill_data,
+
+  output logic         read_error
+);
+
+  // BAND REGISTER
+  logic         band_valid;
+  logic [1:0]   band_id;
+  logic [1:0]   band_resp;
+  logic [511:0] band_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_valid <= 1'b0;
+    end else begin
+      band_valid <= rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_id   <= rid;
+    band_resp <= rresp;
+    band_data <= rdata;
+  end
+
+  // BROADCAST REGISTER
+  logic broadcast_clk;
+
+  zpad_clock_gate u_broadcast_gate (
+    .clk       (clk),
+    .enable    (band_valid),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    fill_data <= band_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+      read_error <= 1'b0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        fill_valid[s] <= band_valid && (band_id == 2'(s));
+      end
+      read_error <= band_valid && (band_resp != 2'd0);
+    end
+  end
+
+endmodule
