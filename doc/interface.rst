@@ -157,7 +157,10 @@ dropped:
 
 - ``N`` is a multiple of 32 from 64 to 1920.
 - ``G`` is a multiple of 32 from 32 to 128, and ``G <= N/2``.
-- No face is its own neighbor.
+- Every neighboring face is 0 to 5, no face is its own neighbor, and the four
+  edges of a face have four different neighboring faces, as on a cube. (A
+  corner tile then has its two footprints on two different faces, and each
+  fits the source cache's 72-sample window.)
 - ``base_p``, ``stride_p`` and ``pitch_p`` are multiples of 64, and
   ``pitch_p >= 2 W_p``.
 
@@ -179,9 +182,10 @@ Malformed packets
 A packet is malformed when its opcode is neither 1 nor 2, when ``tlast``
 arrives before its last beat (short), when its last beat arrives without
 ``tlast`` (long), or when a configuration field fails the rules above. A long
-packet is dropped together with every following beat up to and including the
-next beat with ``tlast``. A malformed packet changes nothing but the status
-output.
+packet, and a packet with an unknown opcode, is dropped together with every
+following beat up to and including the next beat with ``tlast``. A malformed
+packet changes nothing but the status output, and its status word is sent when
+the beat with ``tlast`` that closes it has been taken.
 
 Configuration and pad order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,7 +227,11 @@ response.
 
 Status words wait in a four-entry queue. While the queue is full, the command
 input holds ``s_axis_cmd_tready`` at 0 before the last beat of any packet, and
-a finished pad command waits to report. No status word is ever lost.
+a finished pad command waits to report. No status word is ever lost. When a
+packet's word and a completion word arise in the same cycle, the packet's word
+goes first. ``s_axis_cmd_tready`` is registered, so a beat that directly
+follows a transfer can be held for one cycle even when the block could take
+it.
 
 Projection and filtering
 ------------------------
@@ -341,11 +349,15 @@ sent to it.
 Order
 ~~~~~
 
+Each run goes whole to one slice, to a slice with no run still waiting to be
+issued, chosen in rotating order among those.
+
 Runs are written in this order: plane 0, 1, 2; within a plane face 0 to 5;
 within a face tile row ``ty`` from 0; within a tile row segments and runs from
 left to right. For each run, lines 0 to 15 are written in order, and each line
 is one or more bursts. The write address channel and the write data channel
-keep that order. All writes use ID 0.
+keep that order. All writes use ID 0. While ``m_axi_wvalid`` is 0,
+``m_axi_wlast`` is 0 and the other write payload is undefined.
 
 Bursts and strobes
 ~~~~~~~~~~~~~~~~~~
@@ -365,11 +377,16 @@ implements:
 
 - Read addresses and write addresses are accepted in the cycle they are
   offered (``arready`` and ``awready`` are 1).
-- Each read returns its beat 40 to 120 cycles after its address was accepted,
-  the delay drawn uniformly. Beats of one ID return in request order, and
-  beats of different IDs interleave. At most one beat returns in a cycle.
+- Each read's beat becomes due 40 to 120 cycles after its address was
+  accepted, the delay drawn uniformly. Beats of one ID return in request
+  order, so a beat that falls due before an earlier beat of its ID waits for
+  it, and beats of different IDs interleave. At most one beat returns in a
+  cycle.
 - ``wready`` is 1. Each burst's response follows its last beat after 20
   cycles. Responses are OKAY.
+
+The workload's cycle count runs from the first beat of its configuration
+packet to the last write response.
 
 Requests that meet
 ------------------
@@ -392,6 +409,10 @@ Status queue full                             Command input stalls before each p
                                               beat; completion waits. Nothing is lost.
 Read response with an error                   The data are used and the error is reported.
 Write response with an error                  Reported; no write is repeated.
+An R beat or B response that answers no       A protocol error of the memory. The block's
+request                                       behavior is then undefined.
+Any transfer offered during reset or in the   Not taken: every valid and ready output is 0
+cycles before the block leaves reset          until the block leaves reset.
 ============================================  ================================================
 
 Slice ports
@@ -436,7 +457,9 @@ Port                   Dir    Width  Description
                                      ``6e``
 ``cfg_clear``          in     1      one-cycle pulse at the start of each pad
                                      command, given only while the slice is
-                                     idle: every cache tag and held word is
+                                     idle (both credits returned and a
+                                     ``tile_done`` for every tile given):
+                                     every cache tag and held word is
                                      invalidated
 ``scan_en``            in     1
 ``test_mode``          in     1

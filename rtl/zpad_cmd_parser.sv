@@ -153,6 +153,17 @@ module zpad_cmd_parser (
         adjacency_error = 1'b1;
       end
     end
+    // The four edges of a face need four different neighbors, so that a
+    // corner tile's two footprints never share one cache window.
+    for (int face = 0; face < 2; face++) begin
+      for (int first = 0; first < 3; first++) begin
+        for (int second = first + 1; second < 4; second++) begin
+          if (beat_data[6*(4*face+first) +: 3] == beat_data[6*(4*face+second) +: 3]) begin
+            adjacency_error = 1'b1;
+          end
+        end
+      end
+    end
   end
 
   assign luma_pitch_min   = {1'b0, stage_face_size, 1'b0} + {3'd0, stage_guard, 2'b00};
