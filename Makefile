@@ -1,0 +1,89 @@
+# RTL FILE LISTS
+# The slice's own files, and the top's on top of them.
+SLICE_RTL := $(shell cat rtl/zpad_slice.f)
+TOP_RTL := $(SLICE_RTL) $(shell cat rtl/zpad_top.f)
+
+include tools/flow.mk
+-include tools/top.mk
+include tools/equivalence.mk
+-include tools/poppy.mk
+include tests/unit/slice/slice.mk
+
+# SLICE LAYOUT
+.PHONY: synth-slice floorplan-slice place-slice
+
+synth-slice: $(SLICE_NETLIST)
+
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.def
+
+place-slice: $(SLICE_RESULTS)/3_place.def $(SLICE_FLOW)/slice_placed.png
+
+$(SLICE_FLOW)/slice_placed.png: $(SLICE_RESULTS)/3_place.def flow/common/save_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl
+
+# FLOORPLAN CHECKS
+.PHONY: check-floorplan-slice check-floorplan-faults
+
+check-floorplan-slice: $(SLICE_RESULTS)/3_place.def
+	openroad -python -no_splash scripts/check_floorplan.py --level slice --config flow/slice/config.mk $<
+	openroad -python -no_splash scripts/measure_layout.py $<
+
+check-floorplan-faults: $(SLICE_RESULTS)/3_place.def
+	python3 tests/cases/floorplan_faults.py $< flow/slice/config.mk $(SLICE_FLOW)/faults
+
+# EQUIVALENCE
+.PHONY: equiv-slice equiv-slice-fault equiv-top equiv-top-fault
+
+equiv-slice: $(EQ_SLICE)/equivalent
+
+equiv-slice-fault: $(EQ_SLICE_FAULT)/not_equivalent
+
+equiv-top: $(EQ_TOP)/equivalent
+
+equiv-top-fault: $(EQ_TOP_FAULT)/not_equivalent
+
+# MODELS
+# The protocol models run outside CI: the larger one takes about a minute.
+MODEL_BUILD := build/model
+
+.PHONY: model model-test
+
+model: $(MODEL_BUILD)/murphi/zpad_cache_messages.pass $(MODEL_BUILD)/murphi/zpad_cache_pipeline.pass
+	python3 model/zpad_throughput.py --size workload
+	python3 model/zpad_throughput.py --size full
+
+$(MODEL_BUILD)/murphi/%.pass: model/murphi/%.m
+	mkdir -p $(@D)
+	rumur --deadlock-detection stuttering -o $(@D)/$*.c $<
+	gcc -O2 -mcx16 -o $(@D)/$* $(@D)/$*.c -lpthread
+	$(@D)/$* --threads 2 > $(@D)/$*.log
+	touch $@
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+# UNIT BENCHES
+DATAPATH_UNITS := coefficient_table tap_fold align filter reciprocal projection
+datapath_rtl = $(if $(filter tap_fold,$1),rtl/zpad_tap_fold.sv rtl/zpad_coefficient_table.sv,$(if $(filter projection,$1),rtl/zpad_projection.sv rtl/zpad_reciprocal.sv,rtl/zpad_$1.sv))
+
+.PHONY: unit-datapath unit-datapath-vectors unit-top
+
+unit-datapath: $(DATAPATH_UNITS:%=unit-datapath-%)
+
+unit-datapath-%:
+	mkdir -p build/unit
+	verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -j 2 --x-assign unique --x-initial unique \
+	  --top-module zpad_$*_tb -Mdir build/unit/$* -o tb $(call datapath_rtl,$*) tests/unit/datapath/zpad_$*_tb.sv > build/unit_$*.log 2>&1
+	build/unit/$*/tb +verilator+rand+reset+2
+
+unit-datapath-vectors:
+	python3 tests/unit/datapath/gen_vectors.py --out build/unit/cases
+	diff -r build/unit/cases tests/cases/datapath
+
+UNIT_TOP_RUNS := basic malformed stall reset
+
+unit-top:
+	mkdir -p build/unit_top
+	verilator --binary --timing --assert -Wno-fatal -j 2 -f tests/unit/top/files.f --top-module top_unit_tb \
+	  -Mdir build/unit_top -o tb > build/unit_top.log 2>&1
+	for run in $(UNIT_TOP_RUNS); do build/unit_top/tb +test=$$run | grep -q '^BENCH PASS' || exit 1; done

@@ -1,0 +1,37 @@
+include = "signoff/zpad_slice.limits.toml"
+design = "designs/zpad_slice.json"
+
+[files]
+synth = "build/synth/zpad_slice/zpad_slice.v"
+def = "build/slice_flow/results/asap7/zpad_slice/base/6_final.def"
+gds = "build/slice_flow/results/asap7/zpad_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zpad_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zpad_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# Registered ports on both sides of the boundary: the top's hub registers take
+# 404 ps of the period for clock-to-output, channel wire and setup.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.404]
+output_ns = [0.0, 0.404]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+workload = "test=virus"
