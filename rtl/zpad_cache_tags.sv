@@ -35,9 +35,12 @@ module zpad_cache_tags (
   logic [4:0]         rotate_pointer;
 
   // LOOKUP KEY
-  // The key is registered here before the compare, because it fans out to
-  // every entry. It is also the key that a write stores.
-  logic [KEY-1:0] held_key;
+  // The key is registered here before the compare, in four copies that
+  // each serve eight entries, because it fans out to every entry. The first
+  // copy is also the key that a write stores.
+  localparam int COPIES = 4;
+
+  logic [KEY-1:0] compare_key [COPIES];
   logic           compare_valid;
 
   always_ff @(posedge clk) begin
@@ -50,7 +53,9 @@ module zpad_cache_tags (
 
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
-      held_key <= {lookup_plane, lookup_face, lookup_group, lookup_column};
+      for (int copy = 0; copy < COPIES; copy++) begin
+        compare_key[copy] <= {lookup_plane, lookup_face, lookup_group, lookup_column};
+      end
     end
   end
 
@@ -66,7 +71,7 @@ module zpad_cache_tags (
     match_column_low  = '0;
     match_column_high = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      match[entry] = entry_valid[entry] & (entry_key[entry] == held_key);
+      match[entry] = entry_valid[entry] & (entry_key[entry] == compare_key[entry / (ENTRIES / COPIES)]);
       if (match[entry]) begin
         match_slot        = match_slot | 5'(entry);
         match_column_low  = match_column_low | entry_column_low[entry];
@@ -78,7 +83,10 @@ module zpad_cache_tags (
 
   // VICTIM
   // Free invalid entries go first, lowest index. Otherwise the first free
-  // entry at or after the rotating pointer is taken.
+  // entry at or after the rotating pointer is taken. The choice is made a
+  // cycle ahead and registered. Only the answer of a lookup pins an entry,
+  // and none comes between two compares, so the registered choice is still
+  // free when the compare uses it.
   logic [ENTRIES-1:0]   free;
   logic [ENTRIES-1:0]   free_invalid;
   logic [ENTRIES-1:0]   free_ahead;
@@ -109,6 +117,21 @@ module zpad_cache_tags (
     end
   end
 
+  logic       choice_held_valid;
+  logic [4:0] choice_held_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_held_valid <= 1'b0;
+    end else begin
+      choice_held_valid <= choice_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    choice_held_slot <= choice_slot;
+  end
+
   // RESULT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,14 +142,14 @@ module zpad_cache_tags (
       result_valid <= compare_valid;
       if (compare_valid) begin
         result_hit   <= match_any;
-        victim_valid <= choice_valid;
+        victim_valid <= choice_held_valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (compare_valid) begin
-      result_slot        <= match_any ? match_slot : choice_slot;
+      result_slot        <= match_any ? match_slot : choice_held_slot;
       result_column_low  <= match_column_low;
       result_column_high <= match_column_high;
     end
@@ -164,7 +187,7 @@ module zpad_cache_tags (
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (write_valid && write_slot == 5'(entry)) begin
-        entry_key[entry]         <= held_key;
+        entry_key[entry]         <= compare_key[0];
         entry_column_low[entry]  <= write_column_low;
         entry_column_high[entry] <= write_column_high;
       end
@@ -178,6 +201,8 @@ module zpad_cache_tags (
         else $error("two cache tags hold the same row group");
       assert (!(promote_next && write_valid))
         else $error("tag write in the cycle of a promotion");
+      assert (!(compare_valid && !match_any && choice_held_valid && !free[choice_held_slot]))
+        else $error("registered victim choice is no longer free");
     end
   end
 

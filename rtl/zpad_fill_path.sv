@@ -13,41 +13,10 @@ module zpad_fill_path (
   output logic [3:0]   fill_write_valid,
   output logic [7:0]   fill_write_address [4],
   output logic [127:0] fill_write_data [4],
-  output logic [3:0]   beat_written
+  output logic [2:0]   beats_written       // beats fully written to the banks a cycle before
 );
 
   localparam int DEPTH = 64;
-
-  // DESCRIPTOR FIFO
-  logic [8:0] descriptor_entry [DEPTH];
-  logic [5:0] write_pointer;
-  logic [5:0] read_pointer;
-  logic [6:0] descriptor_count;
-  logic       descriptor_pop;
-
-  always_ff @(posedge clk) begin
-    if (descriptor_push) begin
-      descriptor_entry[write_pointer] <= {descriptor_slot, descriptor_column, descriptor_bank};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer    <= '0;
-      read_pointer     <= '0;
-      descriptor_count <= '0;
-    end else begin
-      if (descriptor_push) begin
-        write_pointer <= write_pointer + 6'd1;
-      end
-      if (descriptor_pop) begin
-        read_pointer <= read_pointer + 6'd1;
-      end
-      descriptor_count <= descriptor_count + 7'(descriptor_push) - 7'(descriptor_pop);
-    end
-  end
-
-  assign descriptor_full = descriptor_count == 7'(DEPTH);
 
   // INPUT REGISTER
   // Only the ten sample bits of each 16-bit container are kept.
@@ -77,30 +46,67 @@ module zpad_fill_path (
     end
   end
 
-  // BEAT DESCRIPTOR
-  // The descriptor is read in the cycle the beat arrives on the port, so
-  // that the word select starts from a register.
-  logic [8:0] beat_descriptor;
-  logic [4:0] beat_slot;
-  logic [1:0] beat_column;
-  logic [1:0] beat_bank;
+  // DESCRIPTOR FIFO
+  // The head entry is read into registers ahead of its beat, and the beat in the input register pops
+  // it, so fill_valid reaches only input registers.
+  logic [8:0] descriptor_entry [DEPTH];
+  logic [5:0] write_pointer;
+  logic [5:0] read_pointer;
+  logic [5:0] read_pointer_ahead;     // read_pointer + 1
+  logic [6:0] descriptor_count;
+  logic       descriptor_pop;
 
-  assign descriptor_pop = fill_valid;
+  assign descriptor_pop = input_valid;
 
   always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      beat_descriptor <= descriptor_entry[read_pointer];
+    if (descriptor_push) begin
+      descriptor_entry[write_pointer] <= {descriptor_slot, descriptor_column, descriptor_bank};
     end
   end
 
-  assign {beat_slot, beat_column, beat_bank} = beat_descriptor;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer      <= '0;
+      read_pointer       <= '0;
+      read_pointer_ahead <= 6'd1;
+      descriptor_count   <= '0;
+    end else begin
+      if (descriptor_push) begin
+        write_pointer <= write_pointer + 6'd1;
+      end
+      if (descriptor_pop) begin
+        read_pointer       <= read_pointer_ahead;
+        read_pointer_ahead <= read_pointer_ahead + 6'd1;
+      end
+      descriptor_count <= descriptor_count + 7'(descriptor_push) - 7'(descriptor_pop);
+    end
+  end
+
+  assign descriptor_full = descriptor_count == 7'(DEPTH);
+
+  // HEAD COPIES
+  // Each bank writer takes its own copy of the head descriptor, since the four writers lie in the pin
+  // channels across the slice. A read takes several cycles to come back, so the copies always hold the
+  // entry that was pushed for a beat by the time the beat arrives.
+  logic [8:0] bank_descriptor [4];
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_descriptor[bank] <= descriptor_entry[descriptor_pop ? read_pointer_ahead : read_pointer];
+    end
+  end
 
   // BANK WRITERS
+  logic [3:0] last_word;
+
   // Word k of a slot holds window samples 9k to 9k+11. Column 0 completes
   // words 0 to 2, column 1 words 3 to 5 and column 2 words 6 and 7. The tail
   // keeps window samples 27 to 31 after column 0 and 54 to 63 after column 1
   // for the words that straddle two beats.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic [4:0]   beat_slot;
+    logic [1:0]   beat_column;
+    logic [1:0]   beat_bank;
     logic         beat_here;
     logic [119:0] first_word;
     logic [119:0] second_word;
@@ -116,6 +122,7 @@ module zpad_fill_path (
     logic         write_clock;
     logic         tail_clock;
 
+    assign {beat_slot, beat_column, beat_bank} = bank_descriptor[bank];
     assign beat_here = input_valid & (beat_bank == 2'(bank));
 
     always_comb begin
@@ -196,9 +203,15 @@ module zpad_fill_path (
     assign fill_write_address[bank] = write_address;
     assign fill_write_data[bank]    = {8'd0, write_word};
 
-    // The last word of a beat is in the register, so the bank holds the
-    // whole beat at the end of this cycle.
-    assign beat_written[bank] = write_valid & (pending_count == 2'd0);
+    // The last word of a beat is in the register in the cycle after its pending count was 1, so the
+    // bank holds the whole beat at the end of that cycle.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_word[bank] <= 1'b0;
+      end else begin
+        last_word[bank] <= ~beat_here & (pending_count == 2'd1);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
@@ -208,13 +221,26 @@ module zpad_fill_path (
     end
   end
 
+  // WRITTEN BEATS
+  // The count is registered a cycle after the beats are written, because the walker that reads it
+  // lies across the slice from the banks. The barrier then opens a cycle later, which is safe.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_written <= '0;
+    end else begin
+      beats_written <= 3'(last_word[0]) + 3'(last_word[1]) + 3'(last_word[2]) + 3'(last_word[3]);
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(descriptor_push && descriptor_full))
         else $error("fill descriptor pushed into a full FIFO");
-      assert (!(fill_valid && descriptor_count == 7'd0))
+      assert (!(input_valid && descriptor_count == 7'd0))
         else $error("fill beat without a read request");
+      assert (!(input_valid && bank_descriptor[0] != descriptor_entry[read_pointer]))
+        else $error("fill beat met a stale head descriptor");
     end
   end
 

@@ -21,6 +21,25 @@ module zpad_footprint (
 
   localparam int POINTS = 6;
 
+  // TILE REGISTER
+  // The queue head is taken into registers at the start, so that the projection reads no logic of the
+  // queue while it steps through the points.
+  logic [10:0] tile_face_size;
+  logic [7:0]  tile_guard;
+  logic [2:0]  tile_source_face;
+  logic [7:0]  tile_column;
+  logic [7:0]  tile_row;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      tile_face_size   <= face_size;
+      tile_guard       <= guard;
+      tile_source_face <= tile_face;
+      tile_column      <= tile_x;
+      tile_row         <= tile_y;
+    end
+  end
+
   // POINT SEQUENCE
   // The projection picks the edge of each sample itself. The box of every
   // edge's samples is spanned by the corners of its region, which are the
@@ -46,8 +65,8 @@ module zpad_footprint (
     end
   end
 
-  assign band_left = {tile_x, 4'd0} < 12'(guard);
-  assign band_top  = {tile_y, 4'd0} < 12'(guard);
+  assign band_left = {tile_column, 4'd0} < 12'(tile_guard);
+  assign band_top  = {tile_row, 4'd0} < 12'(tile_guard);
 
   always_comb begin
     case (point)
@@ -86,11 +105,11 @@ module zpad_footprint (
     .rst_n        (rst_n),
     .advance      (1'b1),
     .in_valid     (issuing),
-    .in_face_size (face_size),
-    .in_guard     (guard),
-    .in_face      (tile_face),
-    .in_x         ({tile_x, point_column}),
-    .in_y         ({tile_y, point_row}),
+    .in_face_size (tile_face_size),
+    .in_guard     (tile_guard),
+    .in_face      (tile_source_face),
+    .in_x         ({tile_column, point_column}),
+    .in_y         ({tile_row, point_row}),
     .in_tag       (point),
     .adjacency    (adjacency),
     .out_valid    (projected_valid),
@@ -102,20 +121,18 @@ module zpad_footprint (
 
   // WINDOW STARTS
   // A window starts at clamp(i - 1, 0, N_p - 4) on each axis, in padded
-  // coordinates, exactly as the lanes fold their taps. The bounds are set
-  // once per tile.
+  // coordinates, exactly as the lanes fold their taps. The bounds follow
+  // the tile register and are settled long before the first projected point.
   logic signed [13:0] last_position;
   logic [11:0]        first_start;
   logic [11:0]        last_start;
   logic [11:0]        start_offset;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      last_position <= 14'(face_size) - 14'sd3;
-      first_start   <= 12'(guard);
-      last_start    <= 12'(face_size) + 12'(guard) - 12'd4;
-      start_offset  <= 12'(guard) - 12'd1;
-    end
+    last_position <= 14'(tile_face_size) - 14'sd3;
+    first_start   <= 12'(tile_guard);
+    last_start    <= 12'(tile_face_size) + 12'(tile_guard) - 12'd4;
+    start_offset  <= 12'(tile_guard) - 12'd1;
   end
 
   function automatic logic [11:0] window_start(input logic signed [16:0] position16);

@@ -185,8 +185,7 @@ module zpad_lane #(
   // STAGE T
   logic                        address_valid;
   logic [7:0]                  address_bank [4];
-  logic [3:0]                  address_offset_first;
-  logic [3:0]                  address_offset_last;
+  logic [3:0]                  address_offset [4];
   logic [1:0]                  address_first_bank;
   logic signed [7:0]           address_coefficient_x [4];
   logic signed [7:0]           address_coefficient_y [4];
@@ -221,8 +220,7 @@ module zpad_lane #(
     .advance               (advance),
     .address_valid         (address_valid),
     .address_bank          (address_bank),
-    .address_offset_first  (address_offset_first),
-    .address_offset_last   (address_offset_last),
+    .address_offset        (address_offset),
     .address_first_bank    (address_first_bank),
     .address_coefficient_x (address_coefficient_x),
     .address_coefficient_y (address_coefficient_y),
@@ -233,7 +231,7 @@ module zpad_lane #(
   // STAGE R
   logic                        window_valid;
   logic [9:0]                  window_sample [4][4];
-  logic signed [7:0]           window_coefficient_x [4];
+  logic signed [7:0]           window_coefficient_x [4][4];
   logic signed [7:0]           window_coefficient_y [4];
   logic [SAMPLE_TAG_WIDTH-1:0] window_tag;
 
@@ -248,8 +246,7 @@ module zpad_lane #(
     .clear                 (clear),
     .address_valid         (address_valid),
     .address_bank          (address_bank),
-    .address_offset_first  (address_offset_first),
-    .address_offset_last   (address_offset_last),
+    .address_offset        (address_offset),
     .address_first_bank    (address_first_bank),
     .address_coefficient_x (address_coefficient_x),
     .address_coefficient_y (address_coefficient_y),

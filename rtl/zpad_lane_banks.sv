@@ -12,8 +12,7 @@ module zpad_lane_banks #(
   // sample with its bank addresses
   input  logic                  address_valid,
   input  logic [7:0]            address_bank [4],
-  input  logic [3:0]            address_offset_first,
-  input  logic [3:0]            address_offset_last,
+  input  logic [3:0]            address_offset [4],
   input  logic [1:0]            address_first_bank,
   input  logic signed [7:0]     address_coefficient_x [4],
   input  logic signed [7:0]     address_coefficient_y [4],
@@ -29,9 +28,9 @@ module zpad_lane_banks #(
 
   // aligned window for the filter
   output logic                  window_valid,
-  output logic [9:0]            window_sample [4][4],
-  output logic signed [7:0]     window_coefficient_x [4],
-  output logic signed [7:0]     window_coefficient_y [4],
+  output logic [9:0]            window_sample [4][4],    // [bank][column]
+  output logic signed [7:0]     window_coefficient_x [4][4],  // a copy for each bank
+  output logic signed [7:0]     window_coefficient_y [4],  // for each bank
   output logic [TAG_WIDTH-1:0]  window_tag
 );
 
@@ -116,8 +115,7 @@ module zpad_lane_banks #(
 
   // READ STAGE
   logic                 read_valid;
-  logic [3:0]           read_offset_first;
-  logic [3:0]           read_offset_last;
+  logic [3:0]           read_offset [4];
   logic [1:0]           read_first_bank;
   logic signed [7:0]    read_coefficient_x [4];
   logic signed [7:0]    read_coefficient_y [4];
@@ -133,8 +131,7 @@ module zpad_lane_banks #(
   end
 
   always_ff @(posedge back_clk) begin
-    read_offset_first  <= address_offset_first;
-    read_offset_last   <= address_offset_last;
+    read_offset        <= address_offset;
     read_first_bank    <= address_first_bank;
     read_coefficient_x <= address_coefficient_x;
     read_coefficient_y <= address_coefficient_y;
@@ -145,34 +142,23 @@ module zpad_lane_banks #(
   assign release_tile = read_valid & read_last & advance;
 
   // ALIGNMENT
-  // The two groups of a window may have different x0, so each has its own offset and aligner.
-  logic [9:0] sample_first [4][4];
-  logic [9:0] sample_last [4][4];
-  logic [9:0] sample [4][4];
-
-  zpad_align u_align_first (
-    .bank_word  (bank_word),
-    .offset     (read_offset_first),
-    .first_bank (read_first_bank),
-    .sample     (sample_first)
-  );
-
-  zpad_align u_align_last (
-    .bank_word  (bank_word),
-    .offset     (read_offset_last),
-    .first_bank (read_first_bank),
-    .sample     (sample_last)
-  );
+  // Each bank is one window line, aligned by the offset of the group that it holds. The vertical
+  // coefficients are rotated onto the banks instead of the samples onto the lines, and each bank gets
+  // its own copy of the horizontal coefficients, so that every bank's filter line can stay beside it.
+  logic [9:0]        sample [4][4];
+  logic signed [7:0] bank_coefficient_y [4];
 
   always_comb begin
-    for (int line = 0; line < 4; line++) begin
-      if (3'(line) + {1'b0, read_first_bank} < 3'd4) begin
-        sample[line] = sample_first[line];
-      end else begin
-        sample[line] = sample_last[line];
-      end
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_coefficient_y[bank] = read_coefficient_y[2'(bank) - read_first_bank];
     end
   end
+
+  zpad_align u_align (
+    .bank_word (bank_word),
+    .offset    (read_offset),
+    .sample    (sample)
+  );
 
   always_ff @(posedge back_clk) begin
     if (!rst_n) begin
@@ -184,8 +170,10 @@ module zpad_lane_banks #(
 
   always_ff @(posedge back_clk) begin
     window_sample        <= sample;
-    window_coefficient_x <= read_coefficient_x;
-    window_coefficient_y <= read_coefficient_y;
+    for (int bank = 0; bank < 4; bank++) begin
+      window_coefficient_x[bank] <= read_coefficient_x;
+    end
+    window_coefficient_y <= bank_coefficient_y;
     window_tag           <= read_tag;
   end
 

@@ -1,4 +1,4 @@
-// Stage T of a lane: tap folding, then the tag check and the four bank addresses.
+// Stage T of a lane: tap folding, the tag check, then the four bank addresses.
 module zpad_lane_t_stage #(
   parameter int TAG_WIDTH = 14                   // row end, slot, line and column of a sample
 ) (
@@ -34,9 +34,8 @@ module zpad_lane_t_stage #(
   // sample with its bank addresses
   output logic                  address_valid,
   output logic [7:0]            address_bank [4],
-  output logic [3:0]            address_offset_first,   // offset in the group of window line 0
-  output logic [3:0]            address_offset_last,    // offset in the group of window line 3
-  output logic [1:0]            address_first_bank,
+  output logic [3:0]            address_offset [4],     // offset in the group that each bank holds
+  output logic [1:0]            address_first_bank,     // bank of window line 0
   output logic signed [7:0]     address_coefficient_x [4],
   output logic signed [7:0]     address_coefficient_y [4],
   output logic [TAG_WIDTH-1:0]  address_tag,
@@ -140,8 +139,6 @@ module zpad_lane_t_stage #(
   logic [9:0]  group_last;
   logic [15:0] match_first;
   logic [15:0] match_last;
-  logic [4:0]  slot_first;
-  logic [4:0]  slot_last;
   logic [6:0]  column_first;
   logic [6:0]  column_last;
 
@@ -156,22 +153,17 @@ module zpad_lane_t_stage #(
   end
 
   always_comb begin
-    slot_first   = '0;
-    slot_last    = '0;
     column_first = '0;
     column_last  = '0;
     for (int entry = 0; entry < 16; entry++) begin
-      slot_first   = slot_first | (match_first[entry] ? map_slot[entry] : 5'd0);
-      slot_last    = slot_last | (match_last[entry] ? map_slot[entry] : 5'd0);
       column_first = column_first | (match_first[entry] ? map_column[entry] : 7'd0);
       column_last  = column_last | (match_last[entry] ? map_column[entry] : 7'd0);
     end
   end
 
-  // WORD AND OFFSET
+  // WORD AND OFFSET CANDIDATES
   // The window start lies 0 to 2 beat columns right of x0, so the low two bits of the column
-  // difference pick one of three words and offsets. They are picked for every map entry in
-  // parallel with the tag check, and the matching entry selects its pair.
+  // difference pick one of three words and offsets for every map entry.
   typedef logic [6:0] word_offset_table_t [96];
 
   // word in bits 6:4 and offset in bits 3:0 for each position 0 to 95 after x0
@@ -186,62 +178,112 @@ module zpad_lane_t_stage #(
   logic [2:0] candidate_word [3];
   logic [3:0] candidate_offset [3];
   logic [1:0] entry_delta [16];
+
+  always_comb begin
+    for (int delta = 0; delta < 3; delta++) begin
+      {candidate_word[delta], candidate_offset[delta]} = WORD_OFFSET[{2'(delta), fold_start_x[4:0]}];
+    end
+    for (int entry = 0; entry < 16; entry++) begin
+      entry_delta[entry] = fold_start_x[6:5] - map_column[entry][1:0];
+    end
+  end
+
+  // MATCH REGISTER
+  // The tag check is registered before the matching entry is selected, because the compares of 16
+  // entries and the selection do not fit one cycle. The map cannot change meanwhile, since it is
+  // replaced only after this tile's last sample has left stage R.
+  logic                 check_valid;
+  logic [15:0]          check_match_first;
+  logic [15:0]          check_match_last;
+  logic [1:0]           check_delta [16];
+  logic [2:0]           check_candidate_word [3];
+  logic [3:0]           check_candidate_offset [3];
+  logic [1:0]           check_first_bank;
+  logic signed [7:0]    check_coefficient_x [4];
+  logic signed [7:0]    check_coefficient_y [4];
+  logic [TAG_WIDTH-1:0] check_tag;
+  logic                 check_last;
+
+  always_ff @(posedge back_clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= fold_valid & ~map_wait;
+    end
+  end
+
+  always_ff @(posedge back_clk) begin
+    check_match_first      <= match_first;
+    check_match_last       <= match_last;
+    check_delta            <= entry_delta;
+    check_candidate_word   <= candidate_word;
+    check_candidate_offset <= candidate_offset;
+    check_first_bank       <= fold_start_y[1:0];
+    check_coefficient_x    <= fold_coefficient_x;
+    check_coefficient_y    <= fold_coefficient_y;
+    check_tag              <= fold_tag;
+    check_last             <= fold_last;
+  end
+
+  // ENTRY SELECT
   logic [2:0] entry_word [16];
   logic [3:0] entry_offset [16];
+  logic [4:0] slot_first;
+  logic [4:0] slot_last;
   logic [2:0] word_first;
   logic [2:0] word_last;
   logic [3:0] offset_first;
   logic [3:0] offset_last;
 
   always_comb begin
-    for (int delta = 0; delta < 3; delta++) begin
-      {candidate_word[delta], candidate_offset[delta]} = WORD_OFFSET[{2'(delta), fold_start_x[4:0]}];
-    end
-  end
-
-  always_comb begin
     for (int entry = 0; entry < 16; entry++) begin
-      entry_delta[entry] = fold_start_x[6:5] - map_column[entry][1:0];
-      case (entry_delta[entry])
+      case (check_delta[entry])
         2'd0: begin
-          entry_word[entry]   = candidate_word[0];
-          entry_offset[entry] = candidate_offset[0];
+          entry_word[entry]   = check_candidate_word[0];
+          entry_offset[entry] = check_candidate_offset[0];
         end
         2'd1: begin
-          entry_word[entry]   = candidate_word[1];
-          entry_offset[entry] = candidate_offset[1];
+          entry_word[entry]   = check_candidate_word[1];
+          entry_offset[entry] = check_candidate_offset[1];
         end
         default: begin
-          entry_word[entry]   = candidate_word[2];
-          entry_offset[entry] = candidate_offset[2];
+          entry_word[entry]   = check_candidate_word[2];
+          entry_offset[entry] = check_candidate_offset[2];
         end
       endcase
     end
   end
 
   always_comb begin
+    slot_first   = '0;
+    slot_last    = '0;
     word_first   = '0;
     word_last    = '0;
     offset_first = '0;
     offset_last  = '0;
     for (int entry = 0; entry < 16; entry++) begin
-      word_first   = word_first | (match_first[entry] ? entry_word[entry] : 3'd0);
-      word_last    = word_last | (match_last[entry] ? entry_word[entry] : 3'd0);
-      offset_first = offset_first | (match_first[entry] ? entry_offset[entry] : 4'd0);
-      offset_last  = offset_last | (match_last[entry] ? entry_offset[entry] : 4'd0);
+      slot_first   = slot_first | (check_match_first[entry] ? map_slot[entry] : 5'd0);
+      slot_last    = slot_last | (check_match_last[entry] ? map_slot[entry] : 5'd0);
+      word_first   = word_first | (check_match_first[entry] ? entry_word[entry] : 3'd0);
+      word_last    = word_last | (check_match_last[entry] ? entry_word[entry] : 3'd0);
+      offset_first = offset_first | (check_match_first[entry] ? entry_offset[entry] : 4'd0);
+      offset_last  = offset_last | (check_match_last[entry] ? entry_offset[entry] : 4'd0);
     end
   end
 
   // BANK ADDRESSES
   // Banks from the first bank upwards hold lines of the group of window line 0, the others of the next group.
   logic [7:0] bank_address [4];
+  logic [3:0] bank_offset [4];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (2'(bank) >= fold_start_y[1:0]) begin
+      if (2'(bank) >= check_first_bank) begin
         bank_address[bank] = {slot_first, word_first};
+        bank_offset[bank]  = offset_first;
       end else begin
         bank_address[bank] = {slot_last, word_last};
+        bank_offset[bank]  = offset_last;
       end
     end
   end
@@ -250,19 +292,18 @@ module zpad_lane_t_stage #(
     if (!rst_n) begin
       address_valid <= 1'b0;
     end else begin
-      address_valid <= fold_valid & ~map_wait;
+      address_valid <= check_valid;
     end
   end
 
   always_ff @(posedge back_clk) begin
     address_bank          <= bank_address;
-    address_offset_first  <= offset_first;
-    address_offset_last   <= offset_last;
-    address_first_bank    <= fold_start_y[1:0];
-    address_coefficient_x <= fold_coefficient_x;
-    address_coefficient_y <= fold_coefficient_y;
-    address_tag           <= fold_tag;
-    address_last          <= fold_last;
+    address_offset        <= bank_offset;
+    address_first_bank    <= check_first_bank;
+    address_coefficient_x <= check_coefficient_x;
+    address_coefficient_y <= check_coefficient_y;
+    address_tag           <= check_tag;
+    address_last          <= check_last;
   end
 
   // CHECKS

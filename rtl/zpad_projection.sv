@@ -45,6 +45,20 @@ module zpad_projection #(
                          : !row_beyond[12] ? {row_beyond[6:0], 1'b1}
                          : 8'd0;
 
+  // The adjacency entries of the face are picked here, so that the edge select in P2 is one choice.
+  logic [23:0] face_entries;
+
+  always_comb begin
+    case (in_face)
+      3'd0:    face_entries = adjacency[23:0];
+      3'd1:    face_entries = adjacency[47:24];
+      3'd2:    face_entries = adjacency[71:48];
+      3'd3:    face_entries = adjacency[95:72];
+      3'd4:    face_entries = adjacency[119:96];
+      default: face_entries = adjacency[143:120];
+    endcase
+  end
+
   logic                 p1_valid;
   logic [7:0]           p1_column_overhang;
   logic [7:0]           p1_row_overhang;
@@ -52,7 +66,7 @@ module zpad_projection #(
   logic                 p1_top;
   logic [12:0]          p1_column_lateral;
   logic [12:0]          p1_row_lateral;
-  logic [2:0]           p1_face;
+  logic [23:0]          p1_face_entries;   // adjacency entries of the four edges of the face
   logic [10:0]          p1_face_size;
   logic [TAG_WIDTH-1:0] p1_tag;
 
@@ -72,7 +86,7 @@ module zpad_projection #(
       p1_top             <= row_offset[12];
       p1_column_lateral  <= column_lateral;
       p1_row_lateral     <= row_lateral;
-      p1_face            <= in_face;
+      p1_face_entries    <= face_entries;
       p1_face_size       <= in_face_size;
       p1_tag             <= in_tag;
     end
@@ -83,26 +97,20 @@ module zpad_projection #(
   logic [1:0]  source_edge;
   logic [7:0]  overhang;
   logic [12:0] lateral;
-  logic [23:0] face_entries;
   logic [5:0]  entry;
 
-  assign horizontal  = p1_column_overhang >= p1_row_overhang;
-  assign overhang    = horizontal ? p1_column_overhang : p1_row_overhang;
+  logic [11:0] column_denominator;
+  logic [11:0] row_denominator;
+
+  // Both denominators are formed beside the compare that picks one.
+  assign horizontal         = p1_column_overhang >= p1_row_overhang;
+  assign overhang           = horizontal ? p1_column_overhang : p1_row_overhang;
+  assign column_denominator = {1'b0, p1_face_size} + {4'b0, p1_column_overhang};
+  assign row_denominator    = {1'b0, p1_face_size} + {4'b0, p1_row_overhang};
   assign lateral     = horizontal ? p1_row_lateral : p1_column_lateral;
   assign source_edge = horizontal ? (p1_left ? 2'd3 : 2'd1) : (p1_top ? 2'd0 : 2'd2);
 
-  always_comb begin
-    case (p1_face)
-      3'd0:    face_entries = adjacency[23:0];
-      3'd1:    face_entries = adjacency[47:24];
-      3'd2:    face_entries = adjacency[71:48];
-      3'd3:    face_entries = adjacency[95:72];
-      3'd4:    face_entries = adjacency[119:96];
-      default: face_entries = adjacency[143:120];
-    endcase
-  end
-
-  assign entry = face_entries[6 * source_edge +: 6];
+  assign entry = p1_face_entries[6 * source_edge +: 6];
 
   logic                 p2_valid;
   logic [10:0]          p2_face_size;
@@ -126,7 +134,7 @@ module zpad_projection #(
   always_ff @(posedge clk) begin
     if (advance) begin
       p2_face_size     <= p1_face_size;
-      p2_denominator   <= {1'b0, p1_face_size} + {4'b0, overhang};
+      p2_denominator   <= horizontal ? column_denominator : row_denominator;
       p2_face_last     <= p1_face_size - 11'd1;
       p2_neighbor      <= entry[2:0];
       p2_neighbor_edge <= entry[4:3];
@@ -191,7 +199,8 @@ module zpad_projection #(
   logic signed [18:0]   m1_lateral_top;
   logic signed [17:0]   m1_lateral_middle;
   logic signed [17:0]   m1_lateral_bottom;  // with the rounding constant
-  logic [10:0]          m1_face_last;
+  logic [16:0]          m1_along_base;      // 8 N_p - 8 and the flip bit
+  logic [16:0]          m1_far_base;        // 16 (N_p - 1) + 8
   logic [2:0]           m1_neighbor;
   logic [1:0]           m1_neighbor_edge;
   logic                 m1_flip;
@@ -213,7 +222,8 @@ module zpad_projection #(
       m1_lateral_top    <= lateral_top_next;
       m1_lateral_middle <= lateral_middle_next;
       m1_lateral_bottom <= lateral_bottom_next;
-      m1_face_last      <= r_face_last;
+      m1_along_base     <= {3'b0, r_face_last, 3'b0} + {16'b0, r_flip};
+      m1_far_base       <= {2'b0, r_face_last, 4'b0} + 17'd8;
       m1_neighbor       <= r_neighbor;
       m1_neighbor_edge  <= r_neighbor_edge;
       m1_flip           <= r_flip;
@@ -235,7 +245,8 @@ module zpad_projection #(
   logic                 m2_valid;
   logic [10:0]          m2_depth16;       // d16
   logic [15:0]          m2_lateral16;     // l16
-  logic [10:0]          m2_face_last;
+  logic [16:0]          m2_along_base;
+  logic [16:0]          m2_far_base;
   logic [2:0]           m2_neighbor;
   logic [1:0]           m2_neighbor_edge;
   logic                 m2_flip;
@@ -253,7 +264,8 @@ module zpad_projection #(
     if (advance) begin
       m2_depth16       <= depth_sum[23:13];
       m2_lateral16     <= lateral_sum[28:13];
-      m2_face_last     <= m1_face_last;
+      m2_along_base    <= m1_along_base;
+      m2_far_base      <= m1_far_base;
       m2_neighbor      <= m1_neighbor;
       m2_neighbor_edge <= m1_neighbor_edge;
       m2_flip          <= m1_flip;
@@ -269,11 +281,12 @@ module zpad_projection #(
   logic [16:0] x_next;
   logic [16:0] y_next;
 
-  // The flip negates l16 as its complement plus the flip bit, inside the one add.
+  // The flip negates l16 as its complement plus the flip bit, which the base already holds, so each
+  // position is one add of two words.
   assign lateral_term = {17{m2_flip}} ^ {m2_lateral16[15], m2_lateral16};
-  assign along16      = lateral_term + {3'b0, m2_face_last, 3'b0} + {16'b0, m2_flip};
+  assign along16      = lateral_term + m2_along_base;
   assign near16       = {6'b0, m2_depth16} - 17'd8;
-  assign far16        = {2'b0, m2_face_last, 4'b0} + 17'd8 - {6'b0, m2_depth16};
+  assign far16        = m2_far_base - {6'b0, m2_depth16};
 
   always_comb begin
     case (m2_neighbor_edge)

@@ -16,18 +16,46 @@ module zpad_reciprocal #(
 
   localparam int STAGES = 8;   // two quotient bits per stage
 
+  // INPUT REGISTER
+  // Three times the denominator is formed once here, so that every stage tries its three
+  // subtractions with two operands each.
+  logic                     input_valid;
+  logic [10:0]              input_numerator;
+  logic [11:0]              input_denominator;
+  logic [13:0]              input_triple;
+  logic [PAYLOAD_WIDTH-1:0] input_payload;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else if (advance) begin
+      input_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      input_numerator   <= in_numerator;
+      input_denominator <= in_denominator;
+      input_triple      <= {2'b00, in_denominator} + {1'b0, in_denominator, 1'b0};
+      input_payload     <= in_payload;
+    end
+  end
+
   // STAGE BOUNDARIES
   logic                     stage_valid       [STAGES+1];
   logic [11:0]              stage_remainder   [STAGES];
   logic [11:0]              stage_denominator [STAGES];
+  logic [13:0]              stage_triple      [STAGES];
   logic [15:0]              stage_quotient    [STAGES+1];
   logic [PAYLOAD_WIDTH-1:0] stage_payload     [STAGES+1];
 
-  assign stage_valid[0]       = in_valid;
-  assign stage_remainder[0]   = {1'b0, in_numerator};
-  assign stage_denominator[0] = in_denominator;
+  assign stage_valid[0]       = input_valid;
+  assign stage_remainder[0]   = {1'b0, input_numerator};
+  assign stage_denominator[0] = input_denominator;
+  assign stage_triple[0]      = input_triple;
   assign stage_quotient[0]    = '0;
-  assign stage_payload[0]     = in_payload;
+  assign stage_payload[0]     = input_payload;
 
   // DIVISION STAGES
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
@@ -50,7 +78,7 @@ module zpad_reciprocal #(
     // Both outcomes of the first step are tried at once, so each stage has one subtraction in depth.
     assign single_trial = {1'b0, remainder, 1'b0} - {2'b00, denominator};
     assign low_trial    = {1'b0, remainder, 2'b00} - {3'b000, denominator};
-    assign high_trial   = {1'b0, remainder, 2'b00} - {3'b000, denominator} - {2'b00, denominator, 1'b0};
+    assign high_trial   = {1'b0, remainder, 2'b00} - {1'b0, stage_triple[stage]};
     assign upper_bit    = !single_trial[13];
     assign lower_bit    = upper_bit ? !high_trial[14] : !low_trial[14];
     assign quotient_next = {stage_quotient[stage][13:0], upper_bit, lower_bit};
@@ -87,6 +115,7 @@ module zpad_reciprocal #(
         if (advance) begin
           stage_remainder[stage+1]   <= remainder_next;
           stage_denominator[stage+1] <= denominator;
+          stage_triple[stage+1]      <= stage_triple[stage];
         end
       end
     end

@@ -60,18 +60,24 @@ module zpad_row_output #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn       <= '0;
-      row_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (in_fire) begin
         turn <= (turn == TURN_WIDTH'(LANES - 1)) ? '0 : turn + 1'b1;
       end
       if (output_free) begin
-        row_valid  <= skid_valid | in_fire;
         skid_valid <= 1'b0;
       end else if (in_fire) begin
         skid_valid <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+    end else if (output_free) begin
+      row_valid <= skid_valid | in_fire;
     end
   end
 
@@ -104,24 +110,34 @@ module zpad_row_output #(
   end
 
   // TILE COUNT
+  // Accepted rows are counted one cycle late from a register, so that row_ready reaches only the
+  // output stage.
   logic [3:0] rows_done;
   logic       row_accepted;
+  logic       row_taken;
 
   assign row_accepted = row_valid & row_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rows_done <= 4'd0;
+      row_taken <= 1'b0;
       tile_done <= 1'b0;
     end else begin
-      tile_done <= row_accepted && (rows_done == 4'd15);
-      if (row_accepted) begin
-        rows_done <= rows_done + 4'd1;
-      end
+      row_taken <= row_accepted;
+      tile_done <= row_taken && (rows_done == 4'd15);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_done <= 4'd0;
+    end else if (row_taken) begin
+      rows_done <= rows_done + 4'd1;
     end
   end
 
   // CHECKS
-  rows_in_order: assert property (@(posedge clk) disable iff (!rst_n) row_accepted |-> (row_line == rows_done));
+  rows_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    row_accepted |-> (row_line == rows_done + 4'(row_taken)));
 
 endmodule

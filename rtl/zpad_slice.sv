@@ -44,10 +44,38 @@ module zpad_slice #(
   localparam int LANES = LANES_PER_SLICE;
 
   // RESET
-  // Test mode holds the reset released, since the top's reset pipeline shifts scan data.
-  logic reset_n;
+  // rst_n is registered at the port corner and again for each unit, so the units see it two cycles
+  // late. The tile port register alone takes rst_n itself, so that a tile offered in the first cycle
+  // after reset is held until the queue leaves reset. Test mode holds every reset released, since
+  // these registers shift scan data.
+  localparam int UNITS = LANES + 4;                    // walker, tags, fill path, row output, lanes
 
-  assign reset_n = rst_n | test_mode;
+  logic             port_reset_n;
+  logic             corner_reset;
+  logic [UNITS-1:0] unit_reset;
+  logic             queue_reset_n;
+  logic             walker_reset_n;
+  logic             tags_reset_n;
+  logic             fill_reset_n;
+  logic             row_reset_n;
+  logic [LANES-1:0] lane_reset_n;
+
+  assign port_reset_n = rst_n | test_mode;
+
+  always_ff @(posedge clk) begin
+    corner_reset <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    unit_reset <= {UNITS{corner_reset}};
+  end
+
+  assign queue_reset_n  = corner_reset | test_mode;
+  assign walker_reset_n = unit_reset[0] | test_mode;
+  assign tags_reset_n   = unit_reset[1] | test_mode;
+  assign fill_reset_n   = unit_reset[2] | test_mode;
+  assign row_reset_n    = unit_reset[3] | test_mode;
+  assign lane_reset_n   = unit_reset[UNITS-1:4] | {LANES{test_mode}};
 
   // SCAN
   // The chains are stitched after placement, and scan_in is read only by them.
@@ -66,7 +94,7 @@ module zpad_slice #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!queue_reset_n) begin
       clear <= 1'b0;
     end else begin
       clear <= cfg_clear;
@@ -84,7 +112,8 @@ module zpad_slice #(
 
   zpad_tile_queue u_tile_queue (
     .clk         (clk),
-    .rst_n       (reset_n),
+    .rst_n       (queue_reset_n),
+    .port_rst_n  (port_reset_n),
     .tile_valid  (tile_valid),
     .tile_plane  (tile_plane),
     .tile_face   (tile_face),
@@ -135,18 +164,25 @@ module zpad_slice #(
   logic             release_current;
   logic             promote_next;
 
+  logic             request_valid;
+  logic             request_ready;
+  logic [1:0]       request_plane;
+  logic [2:0]       request_face;
+  logic [11:0]      request_line;
+  logic [6:0]       request_column;
+
   logic             descriptor_push;
   logic [4:0]       descriptor_slot;
   logic [1:0]       descriptor_column;
   logic [1:0]       descriptor_bank;
   logic             descriptor_full;
-  logic [3:0]       beat_written;
+  logic [2:0]       beats_written;
 
   zpad_tile_walker #(
     .LANES (LANES)
   ) u_tile_walker (
     .clk                (clk),
-    .rst_n              (reset_n),
+    .rst_n              (walker_reset_n),
     .scan_en            (scan_en),
     .cfg_face_size      (face_size),
     .cfg_guard          (guard),
@@ -194,19 +230,33 @@ module zpad_slice #(
     .descriptor_column  (descriptor_column),
     .descriptor_bank    (descriptor_bank),
     .descriptor_full    (descriptor_full),
-    .beat_written       (beat_written),
-    .rreq_valid         (rreq_valid),
-    .rreq_ready         (rreq_ready),
-    .rreq_plane         (rreq_plane),
-    .rreq_face          (rreq_face),
-    .rreq_line          (rreq_line),
-    .rreq_column        (rreq_column)
+    .beats_written      (beats_written),
+    .rreq_valid         (request_valid),
+    .rreq_ready         (request_ready),
+    .rreq_plane         (request_plane),
+    .rreq_face          (request_face),
+    .rreq_line          (request_line),
+    .rreq_column        (request_column)
+  );
+
+  // READ REQUEST PORT
+  zpad_slice_skid_buffer #(
+    .WIDTH (24)
+  ) u_request_port (
+    .clk        (clk),
+    .rst_n      (walker_reset_n),
+    .in_valid   (request_valid),
+    .in_ready   (request_ready),
+    .in_data    ({request_plane, request_face, request_line, request_column}),
+    .out_valid  (rreq_valid),
+    .out_ready  (rreq_ready),
+    .out_data   ({rreq_plane, rreq_face, rreq_line, rreq_column})
   );
 
   // CACHE TAGS
   zpad_cache_tags u_cache_tags (
     .clk                (clk),
-    .rst_n              (reset_n),
+    .rst_n              (tags_reset_n),
     .clear              (clear),
     .lookup_valid       (lookup_valid),
     .lookup_plane       (lookup_plane),
@@ -234,7 +284,7 @@ module zpad_slice #(
 
   zpad_fill_path u_fill_path (
     .clk                (clk),
-    .rst_n              (reset_n),
+    .rst_n              (fill_reset_n),
     .scan_en            (scan_en),
     .descriptor_push    (descriptor_push),
     .descriptor_slot    (descriptor_slot),
@@ -246,7 +296,7 @@ module zpad_slice #(
     .fill_write_valid   (fill_write_valid),
     .fill_write_address (fill_write_address),
     .fill_write_data    (fill_write_data),
-    .beat_written       (beat_written)
+    .beats_written      (beats_written)
   );
 
   // LANES
@@ -262,7 +312,7 @@ module zpad_slice #(
       .LANES (LANES)
     ) u_lane (
       .clk                (clk),
-      .rst_n              (reset_n),
+      .rst_n              (lane_reset_n[lane]),
       .scan_en            (scan_en),
       .cfg_face_size      (face_size),
       .cfg_guard          (guard),
@@ -298,7 +348,7 @@ module zpad_slice #(
     .LANES (LANES)
   ) u_row_output (
     .clk            (clk),
-    .rst_n          (reset_n),
+    .rst_n          (row_reset_n),
     .scan_en        (scan_en),
     .lane_row_valid (lane_row_valid),
     .lane_row_ready (lane_row_ready),

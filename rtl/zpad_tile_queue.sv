@@ -2,6 +2,7 @@
 module zpad_tile_queue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       port_rst_n,         // the slice's rst_n before its reset registers
   input  logic       tile_valid,
   input  logic [1:0] tile_plane,
   input  logic [2:0] tile_face,
@@ -21,11 +22,13 @@ module zpad_tile_queue (
   localparam int WIDTH = 26;
 
   // PORT REGISTER
+  // The port register takes the port's reset, one cycle ahead of the entries, so that a tile offered in
+  // the first cycle after rst_n rises is held until the entries leave reset.
   logic             port_valid;
   logic [WIDTH-1:0] port_tile;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       port_valid <= 1'b0;
     end else begin
       port_valid <= tile_valid;
@@ -33,9 +36,7 @@ module zpad_tile_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (tile_valid) begin
-      port_tile <= {tile_plane, tile_face, tile_x, tile_y, tile_slot};
-    end
+    port_tile <= {tile_plane, tile_face, tile_x, tile_y, tile_slot};
   end
 
   // ENTRIES

@@ -51,7 +51,7 @@ module zpad_tile_walker #(
   output logic [1:0]       descriptor_column,
   output logic [1:0]       descriptor_bank,
   input  logic             descriptor_full,
-  input  logic [3:0]       beat_written,
+  input  logic [2:0]       beats_written,
   output logic             rreq_valid,
   input  logic             rreq_ready,
   output logic [1:0]       rreq_plane,
@@ -376,9 +376,9 @@ module zpad_tile_walker #(
   assign descriptor_bank   = issue_line;
 
   // REQUEST SKID BUFFER
-  // The output register may be held by rreq_ready, which comes straight
-  // from the top's register, so a second entry takes the request that was
-  // already on its way. The walker pushes only while that entry is empty.
+  // The output register may be held by rreq_ready, so a second entry takes
+  // the request that was already on its way. The walker pushes only while
+  // that entry is empty.
   logic [23:0] output_request;
   logic [23:0] skid_request;
   logic        output_free;
@@ -417,20 +417,12 @@ module zpad_tile_walker #(
 
   // OUTSTANDING BEATS
   logic [7:0] outstanding;
-  logic [2:0] written_count;
-
-  always_comb begin
-    written_count = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      written_count = written_count + 3'(beat_written[bank]);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 8'(request_push) - 8'(written_count);
+      outstanding <= outstanding + 8'(request_push) - 8'(beats_written);
     end
   end
 

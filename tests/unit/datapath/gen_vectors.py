@@ -93,9 +93,8 @@ def tap_fold(position16, size, guard):
     return start + guard, folded
 
 
-def align(words, offset, first_bank):
-    return [[(words[(first_bank + r) % 4] >> (10 * (offset + c))) & 0x3FF
-             for c in range(4)] for r in range(4)]
+def align(words, offsets):
+    return [[(words[b] >> (10 * (offsets[b] + c))) & 0x3FF for c in range(4)] for b in range(4)]
 
 
 def bicubic(samples, cx, cy):
@@ -246,10 +245,10 @@ def align_rows(rng):
     rows = []
     for index in range(600):
         words = [rng.getrandbits(128) for _ in range(4)]
-        offset = index % 9
-        first_bank = (index // 9) % 4
-        samples = align(words, offset, first_bank)
-        rows.append([(w, 128) for w in words] + [(offset, 4), (first_bank, 2)] +
+        # Every offset meets every other one in the next bank.
+        offsets = [(index + (index // 9) * bank) % 9 for bank in range(4)]
+        samples = align(words, offsets)
+        rows.append([(w, 128) for w in words] + [(offset, 4) for offset in offsets] +
                     [(s, 10) for line in samples for s in line])
     return rows
 

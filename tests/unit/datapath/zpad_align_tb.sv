@@ -1,7 +1,7 @@
 // Unit testbench of the nine-way alignment against the reference vectors.
 module zpad_align_tb;
 
-  localparam int FIELDS      = 22;
+  localparam int FIELDS      = 24;
   localparam int MAX_VECTORS = 1024;
 
   // VECTORS
@@ -15,15 +15,13 @@ module zpad_align_tb;
 
   // DEVICE UNDER TEST
   logic [127:0] bank_word [4];
-  logic [3:0]   offset;
-  logic [1:0]   first_bank;
+  logic [3:0]   offset [4];
   logic [9:0]   sample [4][4];
 
   zpad_align dut (
-    .bank_word  (bank_word),
-    .offset     (offset),
-    .first_bank (first_bank),
-    .sample     (sample)
+    .bank_word (bank_word),
+    .offset    (offset),
+    .sample    (sample)
   );
 
   // CHECKER
@@ -42,16 +40,15 @@ module zpad_align_tb;
     for (int index = 0; index < count; index++) begin
       for (int bank = 0; bank < 4; bank++) begin
         bank_word[bank] = field(index, bank);
+        offset[bank]    = field(index, 4 + bank);
       end
-      offset     = field(index, 4);
-      first_bank = field(index, 5);
       #1;
-      for (int line = 0; line < 4; line++) begin
+      for (int bank = 0; bank < 4; bank++) begin
         for (int column = 0; column < 4; column++) begin
-          if (sample[line][column] !== field(index, 6 + 4 * line + column)) begin
+          if (sample[bank][column] !== field(index, 8 + 4 * bank + column)) begin
             if (errors < 10) begin
-              $display("mismatch at vector %0d: offset %0d first bank %0d line %0d column %0d gives %h",
-                       index, offset, first_bank, line, column, sample[line][column]);
+              $display("mismatch at vector %0d: bank %0d offset %0d column %0d gives %h",
+                       index, bank, offset[bank], column, sample[bank][column]);
             end
             errors++;
           end

@@ -20,7 +20,7 @@ module zpad_filter_tb;
   logic                 advance = 1'b1;
   logic                 in_valid = 1'b0;
   logic        [9:0]    in_sample [4][4];
-  logic signed [7:0]    in_coefficient_x [4];
+  logic signed [7:0]    in_coefficient_x [4][4];
   logic signed [7:0]    in_coefficient_y [4];
   logic [TAG_WIDTH-1:0] in_tag = '0;
   logic                 out_valid;
@@ -75,10 +75,10 @@ module zpad_filter_tb;
       $fatal(1, "no vectors in %s", vector_file);
     end
     for (int line = 0; line < 4; line++) begin
-      in_coefficient_x[line] = '0;
       in_coefficient_y[line] = '0;
       for (int column = 0; column < 4; column++) begin
-        in_sample[line][column] = '0;
+        in_sample[line][column]        = '0;
+        in_coefficient_x[line][column] = '0;
       end
     end
 
@@ -97,7 +97,9 @@ module zpad_filter_tb;
           for (int column = 0; column < 4; column++) begin
             in_sample[line][column] = field(sent, 4 * line + column);
           end
-          in_coefficient_x[line] = field(sent, 16 + line);
+          for (int copy = 0; copy < 4; copy++) begin
+            in_coefficient_x[copy][line] = field(sent, 16 + line);
+          end
           in_coefficient_y[line] = field(sent, 20 + line);
         end
         in_tag = TAG_WIDTH'(sent);

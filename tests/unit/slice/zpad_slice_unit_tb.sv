@@ -414,6 +414,18 @@ module zpad_slice_unit_tb;
     end
   end
 
+  // OUTPUTS IN RESET
+  // The slice's units take rst_n two cycles late, so from the third edge at which rst_n is low until
+  // two edges after it is seen high, no valid, credit or done output may be set.
+  logic [2:0] reset_seen = 3'b111;   // rst_n at the last three edges
+
+  always @(posedge clk) begin
+    if (!reset_seen[2] && ({rreq_valid, row_valid, tile_credit, tile_done} !== 4'b0000)) begin
+      fail("valid, credit or done output set while the slice was in reset");
+    end
+    reset_seen <= {reset_seen[1:0], rst_n};
+  end
+
   // UNKNOWN VALUES
   // Under a four-state simulator no control output may be unknown once
   // reset has acted, and no data may be unknown while it is valid.
@@ -578,6 +590,20 @@ module zpad_slice_unit_tb;
     repeat (150) @(posedge clk);
     reset_slice(1, 1, 4, 1, 5);
     add_run(1, 4, 2, 5, 2, 1'b1);
+    finish_tiles(40000);
+    // Resets in a cycle in which a read request, and then a row, is on offer.
+    add_run(0, 2, 2, 1, 4, 1'b1);
+    while (!rreq_valid) begin
+      @(negedge clk);
+    end
+    reset_slice(2, 0, 2, 3, 1);
+    add_run(0, 2, 4, 1, 2, 1'b1);
+    finish_tiles(40000);
+    add_run(0, 3, 6, 11, 4, 1'b1);
+    while (!row_valid) begin
+      @(negedge clk);
+    end
+    reset_slice(2, 0, 3, 6, 11);
     finish_tiles(40000);
   endtask
 
