@@ -19,7 +19,10 @@ $(SLICE_NETLIST): $(SLICE_RTL) constraints/zpad_slice_func.sdc tools/synth.tcl
 # that step.
 SLICE_FLOW = build/slice_flow
 SLICE_RESULTS = $(SLICE_FLOW)/results/asap7/zpad_slice/base
-SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
+# The repair aims at the sign-off timing, and prices area low enough that it
+# goes on past its default stop (RSZ-9933) and closes every reachable end.
+PNR_SETTINGS = PNR_AIM=1 PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1
+SLICE_ORFS = env $(PNR_SETTINGS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
   WORK_HOME=$(CURDIR)/$(SLICE_FLOW) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   -o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.sdc
 ODB_TO_DEF = $(LAYPNR) -threads $(THREADS) -exit $(CURDIR)/flow/common/write_def.tcl
@@ -40,3 +43,23 @@ $(SLICE_RESULTS)/3_place.def: $(SLICE_RESULTS)/2_floorplan.def flow/slice/pin_pl
 	rm -f $(SLICE_RESULTS)/3_*
 	$(SLICE_ORFS) place place_repair_timing
 	ODB_FILE=$(SLICE_RESULTS)/3_6_place_repair_timing.odb DEF_FILE=$@ $(ODB_TO_DEF)
+
+# SLICE VIEWS
+# Each corner's timing view is written in a session of its own, since a second
+# corner in memory gives every view the slow clock-to-output. The abstract
+# comes with the slow view.
+SLICE_VIEWS = $(SLICE_FLOW)/views
+SLICE_VIEW_SOURCE = $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/zpad_slice,.lef _slow.lib _typical.lib _fast.lib)
+WRITE_SLICE_VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ODB_FILE=$(SLICE_VIEW_SOURCE) \
+  VIEW_SDC=constraints/zpad_slice_views.sdc VIEWS_DIR=$(SLICE_VIEWS) \
+  $(LAYPNR) -threads $(THREADS) -exit flow/slice/write_views.tcl
+
+.PHONY: views-slice
+views-slice: $(SLICE_VIEW_FILES)
+
+$(SLICE_VIEW_FILES) &: $(SLICE_VIEW_SOURCE) constraints/zpad_slice_views.sdc flow/slice/write_views.tcl
+	mkdir -p $(SLICE_VIEWS)
+	VIEW_CORNER=SS VIEW_NAME=slow WRITE_LEF=1 $(WRITE_SLICE_VIEW) > $(SLICE_VIEWS)/slow.log 2>&1
+	VIEW_CORNER=TT VIEW_NAME=typical WRITE_LEF=0 $(WRITE_SLICE_VIEW) > $(SLICE_VIEWS)/typical.log 2>&1
+	VIEW_CORNER=FF VIEW_NAME=fast WRITE_LEF=0 $(WRITE_SLICE_VIEW) > $(SLICE_VIEWS)/fast.log 2>&1

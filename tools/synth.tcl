@@ -47,6 +47,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_clock_latency 0 [all_clocks]
 
 # SYNTHESIS
+# Each stage is built for 80% of the period with the constraints' 5% derate,
+# so that placement's wires and repair find room left. Built for the whole
+# period, stages came out full and placement left them 130 to 180 ps short.
+set_layout_estimate -figures {aim 0.80 derate 0.05}
 synthesize -effort high -stages $out_dir/stages
 
 # REPORTS
