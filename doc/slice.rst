@@ -108,38 +108,72 @@ Lane pipeline
 ============  ==============================================================
 Stage         Work
 ============  ==============================================================
-P1 to Pn      guard position, reciprocal, two multiplies, rotation
-T             tap folding, tag check (the tile's slot map), word address,
-              nine-way offset
+P1 to P14     guard position and edge, the adjacency entry and both
+              denominators, the reciprocal's input register, eight divider
+              stages of two quotient bits, two multiply stages, rotation
+T1 to T4      positions, tap folding, tag match in the tile's slot map,
+              word, offset and bank addresses (this register drives the
+              SRAM pins)
 R             read of each bank whose word changed or whose held word was
-              overwritten, nine-way alignment
-H1, H2        horizontal products, then sums, for four lines
-V1, V2        vertical products, then sum, rounding, clamping, output
+              overwritten, nine-way alignment per bank
+H1 to H3      half products, products, line sums, for four lines
+V1 to V4      half products, products, sum and rounding, clamping into the
+              output register
 ============  ==============================================================
 
 The pipeline has two enables, each with its own clock gate. The front stages
-(P1 to T) hold while stage T waits for the next tile's slot map and send
-bubbles on, and the later stages (R to V2 and the row buffer) hold only for a
+(P1 to T4) hold while stage T waits for the next tile's slot map and send
+bubbles on, and the later stages (R to V4 and the row buffer) hold only for a
 fill write to a bank that R needs or a full row buffer. One enable for all
 stages would deadlock, since the map of the next tile comes only after the
-current tile's last sample has passed R. Stage T takes three registers in the
-built design: the positions, the tap folding, and the tag check with the word,
-offset and bank addresses, whose register drives the SRAM pins.
+current tile's last sample has passed R.
+
+The stage counts come from placed timing at SS. The filter was first built in
+four stages (H1, H2, V1, V2), whose products and sums missed the period by up
+to 115 ps after placement (record slice_place_01 in runs/).
 
 Each bank of each lane keeps its last word in a word register with the word's
 address and a valid bit. A fill write to that address clears the bit. A bank is
 read when the address changes or the bit is clear.
 
 The groups of window line 0 and of window line 3 can have different ``x0``
-(in a corner tile, or where two fetches chose different windows), so each has
-its own word, offset and aligner, and every line takes the aligner of its
-group. A lane ignores ``map_valid`` in the cycle of its ``tile_released`` and
+(in a corner tile, or where two fetches chose different windows), so each
+bank forms its own word and offset from the group of its window line and
+aligns its own word. The vertical coefficients are rotated onto the banks,
+rather than the samples onto the lines. A lane ignores ``map_valid`` in the cycle of its ``tile_released`` and
 until it has seen it low.
 
 Rows leave the slice on ``row_`` in order, lines 0 to 15 of each tile and tile
-by tile, alternating between the lanes. ``rreq_ready`` and ``row_ready`` drive
-the two-entry skid buffers behind the output registers directly. In the slice
-``test_mode`` holds the reset released, as at the top.
+by tile, alternating between the lanes. ``tile_done`` follows one cycle after
+the last row is accepted.
+
+Ports and reset
+---------------
+
+Every functional input goes into a register at the port corner before any
+logic. ``rreq_ready`` and ``row_ready`` drive only the two-entry skid buffers
+behind the output registers. ``rst_n`` is registered at the port corner and
+again in one reset register for each unit, so the units see it two cycles
+late, and the reset has a whole cycle to spread. ``test_mode`` holds these
+resets released in test. Valid, credit and done outputs are 0 from the third
+clock edge with ``rst_n`` low until two edges after it rises, and a tile
+offered in that time is not taken.
+
+The slice's functional ports are registered on both sides of the boundary.
+Of the 673.4 ps period, the top's hub register, the channel wire and the
+slice's port pin take 404 ps (60%), which is the input and output delay of the
+slice's constraints, and the slice keeps 249 ps after the 20 ps uncertainty for
+the wire from its pin to its port register.
+
+Test
+----
+
+The slice has eight scan chains, stitched by placement. Every flop is a mux-D
+scan flop, and the kit's scan flop has only an inverted output, so each chain
+inverts at every stage. ``scan_en`` and
+``test_mode`` arrive unregistered from the top. ``scan_en`` opens every clock
+gate through its test enable. In the RTL ``scan_out`` is tied to 0 and
+``scan_in`` is unread, since the chains exist only in the netlist.
 
 Tap folding
 ~~~~~~~~~~~
