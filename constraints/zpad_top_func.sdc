@@ -50,11 +50,13 @@ set_input_delay {*}$outside -max 300.0 [get_ports m_axis_sts_tready]
 set_input_delay {*}$outside -min 0.0 [get_ports m_axis_sts_tready]
 
 # Scan chains
-# Their data are selected only in shift mode. They sit beside the streams on
-# the west edge and get the same budget, so that every path stays timed.
-set_input_delay {*}$outside -max 300.0 [get_ports scan_in*]
+# Nothing drives or samples the scan ports in functional mode, where scan_out
+# only shows the state of each chain's last flop. They keep a delay of 0, so
+# that every path stays timed, and the whole cycle, since the slice chains
+# cross the die to the west edge. Their shift budgets are in the shift SDC.
+set_input_delay {*}$outside -max 0.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 300.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 0.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # RESET

@@ -54,9 +54,13 @@ module zpad_top (
 );
 
   // RESET
-  // rst_n_sync falls with rst_n and gates every valid and ready output at once. The
-  // logic and the slices take the pipelined copy as a synchronous reset.
+  // The frame port and the streams have synchronizers of their own beside their
+  // pins, which gate their valid and ready outputs. A copy may release a cycle
+  // after the others, which no port shows, since the pipelined reset that holds
+  // every valid and ready register releases two cycles later.
   logic       rst_n_sync;
+  logic       frame_port_enable;
+  logic       stream_port_enable;
   logic       reset_stage;
   logic       top_rst_n;
   logic [3:0] slice_rst_n;
@@ -66,6 +70,20 @@ module zpad_top (
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (rst_n_sync)
+  );
+
+  zpad_reset_sync u_frame_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (frame_port_enable)
+  );
+
+  zpad_reset_sync u_stream_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (stream_port_enable)
   );
 
   always_ff @(posedge clk) begin
@@ -88,8 +106,8 @@ module zpad_top (
     end
   end
 
-  assign m_axi_rready = rready_reg & rst_n_sync;
-  assign m_axi_bready = bready_reg & rst_n_sync;
+  assign m_axi_rready = rready_reg & frame_port_enable;
+  assign m_axi_bready = bready_reg & frame_port_enable;
 
   // FIXED FIELDS
   assign m_axi_arlen   = 8'd0;
@@ -119,7 +137,7 @@ module zpad_top (
     .clk               (clk),
     .rst_n             (top_rst_n),
     .scan_en           (scan_en),
-    .port_enable       (rst_n_sync),
+    .port_enable       (stream_port_enable),
     .s_axis_cmd_tdata  (s_axis_cmd_tdata),
     .s_axis_cmd_tvalid (s_axis_cmd_tvalid),
     .s_axis_cmd_tready (s_axis_cmd_tready),
@@ -148,7 +166,7 @@ module zpad_top (
   zpad_status u_status (
     .clk               (clk),
     .rst_n             (top_rst_n),
-    .port_enable       (rst_n_sync),
+    .port_enable       (stream_port_enable),
     .reserve           (status_reserve),
     .release_slot      (status_release),
     .event_valid       (event_valid),
@@ -252,7 +270,7 @@ module zpad_top (
     .clk              (clk),
     .rst_n            (top_rst_n),
     .scan_en          (scan_en),
-    .port_enable      (rst_n_sync),
+    .port_enable      (frame_port_enable),
     .credit_available (ar_credit_available),
     .credit_take      (ar_credit_take),
     .push_valid       (ar_push_valid),
@@ -297,7 +315,7 @@ module zpad_top (
     .clk            (clk),
     .rst_n          (top_rst_n),
     .scan_en        (scan_en),
-    .port_enable    (rst_n_sync),
+    .port_enable    (frame_port_enable),
     .cfg_face_size  (cfg_face_size),
     .cfg_guard      (cfg_guard),
     .cfg_base       (cfg_base),

@@ -677,15 +677,25 @@ module zpad_write_combiner (
   assign m_axi_wlast = w_out[5] & m_axi_wvalid;
 
   // A first data beat enters the output register only after its address was accepted.
+  // Both ready inputs arrive late, so they only select between counts prepared
+  // from the register, which are kept apart from the select.
   logic aw_transfer;
+  (* keep *) logic [3:0] aw_ahead_up;
+  (* keep *) logic [3:0] aw_ahead_down;
 
-  assign aw_transfer = m_axi_awvalid & m_axi_awready;
+  assign aw_transfer   = m_axi_awvalid & m_axi_awready;
+  assign aw_ahead_up   = aw_ahead + 4'd1;
+  assign aw_ahead_down = aw_ahead - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_ahead <= '0;
     end else begin
-      aw_ahead <= aw_ahead + 4'(aw_transfer) - 4'(w_marked_load);
+      case ({aw_transfer, w_marked_load})
+        2'b10:   aw_ahead <= aw_ahead_up;
+        2'b01:   aw_ahead <= aw_ahead_down;
+        default: aw_ahead <= aw_ahead;
+      endcase
     end
   end
 
@@ -693,9 +703,16 @@ module zpad_write_combiner (
   assign free_count = w_accepted_tag[4:2];
 
   // WRITE RESPONSES
+  // The response register sits in the band, far from the count, so the count's
+  // next values are prepared and kept apart from the select.
   logic        b_q;
   logic [1:0]  bresp_q;
   logic [15:0] outstanding;
+  (* keep *) logic [15:0] outstanding_up;
+  (* keep *) logic [15:0] outstanding_down;
+
+  assign outstanding_up   = outstanding + 16'd1;
+  assign outstanding_down = outstanding - 16'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -707,8 +724,8 @@ module zpad_write_combiner (
       b_q         <= b_transfer;
       bresp_q     <= m_axi_bresp;
       case ({aw_hub_valid, b_q})
-        2'b10:   outstanding <= outstanding + 16'd1;
-        2'b01:   outstanding <= outstanding - 16'd1;
+        2'b10:   outstanding <= outstanding_up;
+        2'b01:   outstanding <= outstanding_down;
         default: outstanding <= outstanding;
       endcase
       write_error <= b_q && (bresp_q != 2'd0);

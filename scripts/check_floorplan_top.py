@@ -14,6 +14,9 @@ SLICE_MASTER = "zpad_slice"
 SRAM_MASTER = "fakeram_256x128"
 BAND_UM = 20.0
 SPINE_UM = 60.0
+CHANNEL_UM = 10.0
+ROW_UM = 0.27
+SNAP_UM = 4 * ROW_UM + 0.054
 FRAME_REACH_UM = 50.0
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = ["M8", "M9"]
@@ -142,10 +145,21 @@ def check_band(layout, config):
 
 def check_spine(layout, config):
     faults = []
+    die_width = layout.die[2] - layout.die[0]
+    die_height = layout.die[3] - layout.die[1]
+    if abs(die_width - 2.0 * die_height) > ROW_UM:
+        faults.append("the die is %.3f x %.3f um, not 2:1" % (die_width, die_height))
+    # The outline is held at 2:1, so the spine takes what the slices leave. A
+    # slice under 2:1 widens it past its plan, by what the planned channel and
+    # band force, and the rows' snapping.
+    box = slice_boxes(layout)["north_west"]
+    slice_width, slice_height = box[2] - box[0], box[3] - box[1]
+    forced = 2.0 * (2.0 * slice_height + CHANNEL_UM + BAND_UM) - 2.0 * slice_width
+    widest = max(SPINE_UM, forced) + SNAP_UM
     west, east = spine(layout)
     width = east - west
-    if abs(width - SPINE_UM) > 1.0:
-        faults.append("the spine is %.3f um wide, expected %.0f um" % (width, SPINE_UM))
+    if not SPINE_UM - TOLERANCE <= width <= widest:
+        faults.append("the spine is %.3f um wide, outside %.0f to %.3f um" % (width, SPINE_UM, widest))
     bottom = band_bottom(layout)
     heads = feet = 0
     for name in layout.instances_of(SRAM_MASTER):

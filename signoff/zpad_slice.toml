@@ -1,4 +1,4 @@
-include = "signoff/zpad_slice.limits.toml"
+include = ["signoff/zpad_slice.limits.toml", "signoff/zpad_slice_sources.toml"]
 design = "designs/zpad_slice.json"
 
 [files]

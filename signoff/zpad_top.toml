@@ -1,4 +1,4 @@
-include = "signoff/zpad_top.limits.toml"
+include = ["signoff/zpad_top.limits.toml", "signoff/zpad_top_bumps.toml"]
 design = "design.json"
 patience = 3
 

@@ -3,6 +3,13 @@
 # here, ahead of the clock tree, and the cells are legalized again.
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
+# Options of the router's own repair come from the make include, as commands
+# separated by commas.
+if { [info exists ::env(TOP_REPAIR_OPTIONS)] } {
+  foreach command [split $::env(TOP_REPAIR_OPTIONS) ,] {
+    eval $command
+  }
+}
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
 check_placement

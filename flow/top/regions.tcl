@@ -104,6 +104,68 @@ proc pipeline_registers {start upstream} {
   return $stages
 }
 
+# Whether a register drives one of the given registers through at most two gates.
+proc feeds_registers {inst registers} {
+  set frontier [list $inst]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach pin [$cell getITerms] {
+        if { [$pin isSpecial] || ![$pin isOutputSignal] || [$pin getNet] == "NULL" } {
+          continue
+        }
+        foreach other [[$pin getNet] getITerms] {
+          set load [$other getInst]
+          if { ![$other isInputSignal] || ![is_movable_cell $load] } {
+            continue
+          }
+          if { [is_register $load] } {
+            if { [lsearch -sorted -exact $registers $load] >= 0 } {
+              return 1
+            }
+          } else {
+            lappend next $load
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+# The gates that drive the given gates, back to registers, that are not taken yet.
+proc fanin_gates {cells taken} {
+  set seen [dict create]
+  foreach inst $taken {
+    dict set seen $inst 1
+  }
+  set found {}
+  set frontier [lmap inst $cells { expr {[is_register $inst] ? [continue] : $inst} }]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach inst $frontier {
+      foreach pin [$inst getITerms] {
+        if { [$pin isSpecial] || ![$pin isInputSignal] || [$pin getNet] == "NULL" } {
+          continue
+        }
+        foreach other [[$pin getNet] getITerms] {
+          set driver [$other getInst]
+          if { ![$other isOutputSignal] || ![is_movable_cell $driver] || [is_register $driver] \
+            || [dict exists $seen $driver] } {
+            continue
+          }
+          dict set seen $driver 1
+          lappend found $driver
+          lappend next $driver
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
 # The placer closes a region to every cell outside its group, so every logic
 # cell joins one, and the regions are released after global placement for the
 # repair and clock buffers.
@@ -119,6 +181,24 @@ proc make_fence {block name box members} {
   utl::info FLW 741 "Region $name holds [llength [lsort -unique $members]] cells."
 }
 
+# STREAM PORTS
+# The stream ports' own logic stays at the channel mouth, where the ready
+# inputs arrive late, and the pipeline behind it takes the rest of the channel.
+set stream_cells {}
+set channel_cells {}
+foreach bterm [$block getBTerms] {
+  if { [string match s_axis_cmd_* [$bterm getName]] || [string match m_axis_sts_* [$bterm getName]] } {
+    set upstream [expr {[$bterm getIoType] == "OUTPUT"}]
+    foreach inst [port_registers $bterm] {
+      lappend stream_cells $inst
+      if { [is_register $inst] } {
+        lappend channel_cells {*}[pipeline_registers $inst $upstream]
+      }
+    }
+  }
+}
+set stream_cells [lsort -unique $stream_cells]
+
 # BAND
 set band_cells {}
 foreach bterm [$block getBTerms] {
@@ -127,34 +207,25 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The synchronized reset gates every valid and ready output at once. The frame
-# port's outputs leave it the least time, so the synchronizer joins the band.
+# Each reset synchronizer gates the valid and ready outputs of its own ports.
+# The stream copy stays at the mouth, and the others join the band, where the
+# frame port's outputs leave them the least time.
 foreach inst [port_registers [$block findBTerm rst_n]] {
-  if { [is_register $inst] } {
+  if { [is_register $inst] && [lsearch -sorted -exact $stream_cells $inst] < 0 \
+    && ![feeds_registers $inst $stream_cells] } {
     lappend band_cells $inst
   }
 }
 set band_cells [lsort -unique $band_cells]
 
-# WEST CHANNEL
-# The stream ports' own logic stays at the channel mouth, where the ready
-# inputs arrive late, and the pipeline behind it takes the rest of the channel.
-set mouth_cells {}
-set channel_cells {}
-foreach bterm [$block getBTerms] {
-  if { [string match s_axis_cmd_* [$bterm getName]] || [string match m_axis_sts_* [$bterm getName]] } {
-    set upstream [expr {[$bterm getIoType] == "OUTPUT"}]
-    foreach inst [port_registers $bterm] {
-      lappend mouth_cells $inst
-      if { [is_register $inst] } {
-        lappend channel_cells {*}[pipeline_registers $inst $upstream]
-      }
-    }
-  }
-}
-set mouth_cells [lmap inst [lsort -unique $mouth_cells] {
+# CHANNEL MOUTH
+# The gates that feed the stream logic from registers join it, so that a path
+# between two registers at the mouth does not run through the hub.
+set mouth_cells [lmap inst $stream_cells {
   expr {[lsearch -sorted -exact $band_cells $inst] >= 0 ? [continue] : $inst}
 }]
+lappend mouth_cells {*}[fanin_gates $mouth_cells [concat $band_cells $mouth_cells]]
+set mouth_cells [lsort -unique $mouth_cells]
 set taken [lsort -unique [concat $band_cells $mouth_cells]]
 set channel_cells [lmap inst [lsort -unique $channel_cells] {
   expr {[lsearch -sorted -exact $taken $inst] >= 0 ? [continue] : $inst}

@@ -1,0 +1,40 @@
+set corner $::env(VIEW_CORNER)
+set view $::env(VIEW_NAME)
+set views_dir $::env(VIEWS_DIR)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# LIBRARIES
+# The SRAM has a typical view only, which every corner reads.
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] end]
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# DESIGN
+read_db $::env(ODB_FILE)
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# TIMING VIEW
+file mkdir $views_dir
+write_timing_model -library_name zpad_slice_$view -cell_name zpad_slice $views_dir/zpad_slice_$view.lib
+
+# ABSTRACT
+# The slice owns M1 to M6, so every layer in use is closed over the whole
+# outline. The M6 supply straps stay as the pins that the top's M7 joins.
+if { $::env(WRITE_LEF) } {
+  write_abstract_lef -bloat_occupied_layers $views_dir/zpad_slice.lef
+
+  # The abstract is written without a SYMMETRY statement, which the top's
+  # mirrored and turned slices need, so it is added after the size.
+  set lef [open $views_dir/zpad_slice.lef r]
+  set text [read $lef]
+  close $lef
+  regsub -line {^(\s*SIZE [^;]*;)$} $text "\\1\n  SYMMETRY X Y ;" text
+  set lef [open $views_dir/zpad_slice.lef w]
+  puts -nonewline $lef $text
+  close $lef
+}
