@@ -19,6 +19,10 @@ synth-top:
 # LAYOUT
 # The platform resets DONT_USE_CELLS, so the list is given on the command line.
 # DFFHQx4 has no scan twin, and RVT is read only for the SDC's port driver.
+# The slice chains' scan ports miss their functional budget across the die,
+# and the repair stops at the worst end by default, so it is told to close
+# every end within reach, at high effort.
+TOP_REPAIR_OPTIONS ?= set_opt_config -close_reachable 1, set_effort high
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(TOP_BUILD) \
@@ -27,6 +31,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   TOP_NETLIST=$(TOP_NETLIST) \
   SLICE_VIEWS=$(SLICE_VIEWS) \
   TOP_PLACE_REPORT_TCL=$(CURDIR)/tools/top_place_report.tcl \
+  TOP_REPAIR_OPTIONS='$(TOP_REPAIR_OPTIONS)' \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R'
 TOP_TO_DEF = $(LAYPNR) -threads $(TOP_THREADS) -exit $(CURDIR)/flow/common/write_def.tcl
 
@@ -44,3 +49,27 @@ place-top:
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$(TOP_RESULTS)/3_place.def $(TOP_TO_DEF)
 
 .PHONY: synth-top floorplan-top place-top
+
+# CHECKS AND VIEWS OF THE PLACED TOP
+TOP_PLACED_DEF = $(TOP_RESULTS)/3_place.def
+TOP_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+TOP_MACRO_LEFS = $(SLICE_VIEWS)/zpad_slice.lef $(TOP_LEF_DIR)/fakeram_256x128.lef
+TOP_IMAGE_LEFS = $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef $(TOP_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(TOP_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_MACRO_LEFS)
+
+.PHONY: check-floorplan-top image-top power-sources-top
+
+check-floorplan-top:
+	python3 scripts/check_floorplan_top.py $(TOP_PLACED_DEF) $(addprefix --lef ,$(TOP_MACRO_LEFS)) --config flow/top/config.mk
+	python3 scripts/measure_channels.py $(TOP_PLACED_DEF) --lef $(SLICE_VIEWS)/zpad_slice.lef
+
+image-top:
+	IMAGE_LEFS='$(TOP_IMAGE_LEFS)' IMAGE_DEF=$(TOP_PLACED_DEF) IMAGE_PNG=$(TOP_BUILD)/top_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl
+
+# The supply sources of both levels' drop analysis are committed, and are
+# written again from each placed top.
+power-sources-top:
+	python3 scripts/bump_sources.py top $(TOP_PLACED_DEF) --output signoff/zpad_top_bumps.toml
+	python3 scripts/bump_sources.py slice $(TOP_PLACED_DEF) --lef $(SLICE_VIEWS)/zpad_slice.lef \
+	  --instance u_slice0 --output signoff/zpad_slice_sources.toml
