@@ -26,10 +26,16 @@ $(SLICE_FLOW)/slice_placed.png: $(SLICE_RESULTS)/3_place.def flow/common/save_im
 
 check-floorplan-slice: $(SLICE_RESULTS)/3_place.def
 	openroad -python -no_splash scripts/check_floorplan.py --level slice --config flow/slice/config.mk $<
-	openroad -python -no_splash scripts/measure_layout.py $<
+	openroad -python -no_splash scripts/measure_layout.py $< --max-slvt 32
 
 check-floorplan-faults: $(SLICE_RESULTS)/3_place.def
 	python3 tests/cases/floorplan_faults.py $< flow/slice/config.mk $(SLICE_FLOW)/faults
+
+# The top's utilization and SLVT share, with the slice's abstract.
+.PHONY: measure-top
+
+measure-top:
+	openroad -python -no_splash scripts/measure_layout.py $(TOP_RESULTS)/3_place.def $(SLICE_VIEWS)/zpad_slice.lef --max-slvt 32
 
 # EQUIVALENCE
 .PHONY: equiv-slice equiv-slice-fault equiv-top equiv-top-fault
@@ -87,3 +93,40 @@ unit-top:
 	verilator --binary --timing --assert -Wno-fatal -j 2 -f tests/unit/top/files.f --top-module top_unit_tb \
 	  -Mdir build/unit_top -o tb > build/unit_top.log 2>&1
 	for run in $(UNIT_TOP_RUNS); do build/unit_top/tb +test=$$run | grep -q '^BENCH PASS' || exit 1; done
+
+# SIGN-OFF RUNS
+# Each partial run gets its own folder, since a run empties its folder first.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: bench-slice bench-top early-slice early-top
+
+bench-slice:
+	signoff run signoff/zpad_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/zpad_slice.bench
+
+bench-top:
+	signoff run signoff/zpad_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/zpad_top.bench
+
+early-slice: $(SLICE_RESULTS)/3_place.def
+	signoff run signoff/zpad_slice.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/zpad_slice.early
+
+early-top:
+	signoff run signoff/zpad_top.toml --early $(TOP_RESULTS)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/zpad_top.early
+
+# TEST
+# Every step runs even when an earlier one fails, and the count closes the run.
+TEST_STEPS := model-test unit-datapath slice-unit unit-top bench-slice bench-top \
+              place-slice check-floorplan-slice check-floorplan-faults early-slice equiv-slice \
+              views-slice synth-top floorplan-top place-top check-floorplan-top measure-top early-top equiv-top
+
+.PHONY: test
+
+test:
+	@passed=0; failed=0; failures=""; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -18,17 +18,25 @@ reset, throughput, floorplan and power of the block.
 Levels
 ------
 
-===========  ===========  =========================================  ============  =======
-Level        Module       Instances                                  Cells (plan)  SRAMs
-===========  ===========  =========================================  ============  =======
-top          zpad_top     one                                        30,000        4
-slice        zpad_slice   u_slice0 (NW), u_slice1 (SW), u_slice2     68,000 each   8 each
-                          (NE), u_slice3 (SE)
-===========  ===========  =========================================  ============  =======
+===========  ===========  ===========================  ============  ==============  =======
+Level        Module       Instances                    Cells (plan)  Cells (synth.)  SRAMs
+===========  ===========  ===========================  ============  ==============  =======
+top          zpad_top     one                          30,000        30,164          4
+slice        zpad_slice   u_slice0 (NW), u_slice1      68,000 each   64,798 each     8 each
+                          (SW), u_slice2 (NE),
+                          u_slice3 (SE)
+===========  ===========  ===========================  ============  ==============  =======
+
+The synthesized counts are those of the first placements at full size (runs
+slice_place_02 and top_place_01 in runs/), with every register kept and
+stages built for 80% of the period. Both levels lie within 5% of the plan's
+estimates. The block holds 289,356 synthesized cells in all.
 
 The slice has the parameter ``LANES_PER_SLICE``. It is 2 in the built design,
 since one lane per slice gives at most 4 samples a cycle and the workload then
-needs at least 46,080 cycles against its limit of 37,161.
+needs at least 46,080 cycles against its limit of 37,161. Two lanes give the
+count nearest the plan's 68,000 cells, with one the slice would hold about
+half its lane logic.
 
 Every SRAM is the kit's 256x128 single-port macro behind
 ``zpad_sram_256x128``. The kit's behavioral model ORs a write into the old
@@ -107,13 +115,18 @@ derate, so every figure that rests on them is an estimate.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously. It clears the reset synchronizer at once,
-and the synchronizer's output forces every valid and ready output of the top to
-0 in the same moment (``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``,
+``rst_n`` is asserted asynchronously. It clears the reset synchronizers at
+once, and their outputs force every valid and ready output of the top to 0 in
+the same moment (``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``,
 ``m_axi_rready``, ``m_axi_bready``, ``s_axis_cmd_tready`` and
-``m_axis_sts_tvalid``). The synchronizer releases two edges after ``rst_n``
-rises, and a two-stage pipeline carries the synchronous reset to the top's
-logic and to the slices' ``rst_n`` pins. Every control flop has a synchronous
+``m_axis_sts_tvalid``). There are three synchronizers: one beside the frame
+port's pins in the north band, one beside the stream pins at the mouth of the
+west channel, and one in the hub for the logic, so that the forcing gates sit
+next to the output registers. Each releases two edges after ``rst_n`` rises, and
+a two-stage pipeline carries the synchronous reset from the hub's synchronizer
+to the top's logic and to the slices' ``rst_n`` pins. A port synchronizer may
+release a cycle after the hub's, which no port shows, since the pipelined reset
+that holds every valid and ready register releases two cycles later. Every control flop has a synchronous
 reset. Datapath flops have none, and no valid bit depends on them. Each clock
 gate is open while its local reset is asserted, so every flop behind a gate
 sees the reset.
@@ -235,3 +248,108 @@ So the design reads only the beat columns that a footprint covers, hands a
 slice its next run as soon as the current run's tiles have been sent, lets
 the union refetch widen a group in use, and keeps the ring at 32 tiles. The
 dispatch run length is four tiles.
+
+Port budgets
+------------
+
+========================  ============  ============  ===============================
+Ports                     Input (ps)    Output (ps)   From
+========================  ============  ============  ===============================
+``m_axi_*``               438           438           the memory arbiter across the
+                                                      die registers late
+``s_axis_cmd_*``,         300           300           the SoC's command processor
+``m_axis_sts_*``
+slice functional ports    404           404           the top's hub registers and the
+                                                      channel wire
+scan ports, func mode     0             0             nothing drives or samples them
+scan ports, shift mode    2000 (top),   2000 (top),   the tester, and 500 ps of the
+                          2500 (slice)  2500 (slice)  top's unregistered scan wiring
+========================  ============  ============  ===============================
+
+Budgets count from the mean clock arrival at the registers. Every input is
+driven by a BUFx4_ASAP7_75t_R and every output drives 4 fF.
+
+A frame-port output has 673.4 - 438 - 20 = 215 ps from the clock pin, which
+must hold the clock insertion, the output register's clock-to-output, the
+reset gate and the wire to the pin. The frame-port registers therefore sit in
+the north band next to their pins, the AR, AW and W channels have a register
+stage between the hub and the band, and the frame port's reset synchronizer
+sits with them. The clock tree is to give these registers an early branch.
+
+The slice's ports are registered on both sides. Of the period the top's hub
+register, the channel wire and the slice pin take 404 ps (60%), and the slice
+keeps 249 ps after uncertainty from its pin to its port register, which sits at
+the port corner. A ready input drives only the two-entry skid buffer behind an
+output register.
+
+Floorplan
+---------
+
+The figures below are those of the first placements of both levels (runs
+slice_place_02 and top_place_01).
+
+The slice (261.3 x 131.7 um as placed for u_slice0) holds its eight SRAMs in
+one row along its long outer edge, the north edge for u_slice0, in four facing
+pairs. Pair ``k`` holds lane 0 bank ``k`` (MY) and lane 1 bank ``k`` (R0) across a
+12 um pin channel, so the banks' pins face each other and the channel holds
+the bank's shared write register, both lanes' word registers and alignment,
+and the horizontal filter stages. The band between the SRAM row and the inner
+edge holds the projections, the vertical filters, the walker, the tags and the
+fill path. The 925 ports lie on the edge that faces the spine (east for
+u_slice0), between 0 and 48 um from the corner next to the hub. The core is
+66% used after placement (cells, taps and macros over the core).
+
+The top is a 2:1 die of 587.0 x 293.5 um. A north band 20 um tall across the
+die holds the frame-port registers beside their pins, which lie on the north
+edge within 50 um of the spine, with clk at the spine. The spine, 64.4 um wide,
+runs down the middle: one facing pair of combiner SRAMs sits at its head under
+the band and the other at its foot, and the hub at the die center between them
+holds the broadcast registers, the arbiter, the dispatcher, the parser, the
+status unit, the combiner's logic and the clock root. The four slices lie two
+on each side of the spine, u_slice0 NW in R0, u_slice1 SW in MX, u_slice2 NE
+in MY and u_slice3 SE in R180, so that every port corner faces the hub. The
+channels between north and south slices are 10 um. rst_n, the streams and the
+scan ports lie on the west edge at the mouth of the west channel. The spine is
+wider than the plan's 60 um because the die is held at 2:1 with 10 um channels
+and a 20 um band around slices of this size.
+
+Power grid
+----------
+
+Both levels have M1 rails and M2 followpins, M5 vertical straps (0.12 um at
+5.4 um) and M6 horizontal straps (0.288 um at 5.4 um). Over each of the
+slice's four pin channels the M5 straps are three times as dense (1.8 um),
+since the horizontal filters sit there. The SRAMs' M4 supply rails are joined
+by M5 straps across each macro. The slice's supply pins are its M6 straps.
+
+The top adds M7 straps (0.544 um at 10.8 um) across the whole die, joined to
+every slice's M6 pins, and M8 and M9 as arrays of 2 um straps (the layers'
+widest) at a 6 um pitch for the two rails, so each rail covers a third of each
+layer. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, M7 to M8
+0.078 um and M8 to M9 0.114 um, to keep the cut spacing rules.
+
+Bumps alternate VDD and VSS on a 50 um checkerboard over the whole die, so each
+rail's bumps are 100 um apart along a row or a column. We assume a 16 um pad for
+each bump, and its source is its rail's M9 straps under that pad. The top's IR
+check is given these points, 256 for each rail over 55 bumps, never whole
+straps. The slice's IR check is fed at the locations of the top grid's M6 to M7
+vias over u_slice0, 576 for each rail, since in the chip the slice's M6 straps
+are fed only where M7 crosses them.
+
+Static drop is linear in current, so X% at 1.25 times the virus power is
+X/1.25% at the virus power. The 3% per rail at 1.25 times is 2.4% at the virus
+power, shared as 2.0% for the top (bumps to slice pins and top cells) and 0.4%
+for the slice (its pins to its cells).
+
+Test
+----
+
+Both levels are full scan with mux-D scan flops, swapped in after the
+floorplan and stitched by placement. Each slice has 8 chains. The top has 8
+chains of its own and brings the 32 slice chains out, 40 in all on
+``scan_in[39:0]`` and ``scan_out[39:0]``: chains 0 to 7 are the top's, and
+chain ``8 + 8s + k`` is chain ``k`` of slice ``s``. The kit's scan flop has only an
+inverted output, so each chain inverts at every stage. No chain ends on a
+synchronizer's first stage, and the synchronizers' flops, which have an
+asynchronous clear, are not scan flops. Every clock gate has its test enable
+on ``scan_en``.

@@ -24,7 +24,7 @@ def finish(code):
     os._exit(code)
 
 
-def load_block(path):
+def load_block(path, extra_lefs=()):
     if not os.path.isfile(path):
         raise LayoutError(f"{path}: no such file")
     db = odb.dbDatabase.create()
@@ -36,6 +36,10 @@ def load_block(path):
     elif path.endswith(".def"):
         for lef in LEFS:
             odb.read_lef(db, os.path.join(LEF_DIR, lef))
+        for lef in extra_lefs:
+            if not os.path.isfile(lef):
+                raise LayoutError(f"{lef}: no such file")
+            odb.read_lef(db, lef)
         if odb.read_def(db.getTech(), path) is None:
             raise LayoutError(f"{path}: the DEF could not be read")
     else:
@@ -102,16 +106,31 @@ def measure(block):
 
 
 def main(argv):
-    if len(argv) != 2:
-        print("usage: openroad -python -no_splash scripts/measure_layout.py LAYOUT.def|LAYOUT.odb", file=sys.stderr)
+    # The SLVT share is held to the specification's 32% at each level.
+    usage = "usage: openroad -python -no_splash scripts/measure_layout.py LAYOUT.def|LAYOUT.odb [MACRO.lef ...] [--max-slvt PCT]"
+    arguments = argv[1:]
+    max_slvt = None
+    if "--max-slvt" in arguments:
+        index = arguments.index("--max-slvt")
+        try:
+            max_slvt = float(arguments[index + 1])
+        except (IndexError, ValueError):
+            print(usage, file=sys.stderr)
+            return 1
+        del arguments[index:index + 2]
+    if not arguments:
+        print(usage, file=sys.stderr)
         return 1
     try:
-        figures = measure(load_block(argv[1]))
+        figures = measure(load_block(arguments[0], arguments[1:]))
     except LayoutError as error:
         print(f"measure_layout: {error}", file=sys.stderr)
         return 1
     for name, value in figures.items():
         print(f"{name} {value:.2f}" if isinstance(value, float) else f"{name} {value}")
+    if max_slvt is not None and figures["slvt_share_pct"] > max_slvt:
+        print(f"measure_layout: SLVT share {figures['slvt_share_pct']:.2f}% is over {max_slvt:.2f}%", file=sys.stderr)
+        return 1
     return 0
 
 
