@@ -178,6 +178,11 @@ module zpad_lane_banks #(
   end
 
   // CHECKS
-  held_word_not_filled: assert property (@(posedge clk) disable iff (!rst_n) !(|(fill_hits_held & held_valid & ~need_read & {4{address_valid}})));
+  // A union refetch may rewrite a held address with the same samples, so a
+  // fill over a held word is legal, but the word must be read again after it.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_check
+    fill_drops_held_word: assert property (@(posedge clk) disable iff (!rst_n)
+      (fill_hits_held[bank] && !bank_read[bank] && !clear) |=> !held_valid[bank]);
+  end
 
 endmodule
