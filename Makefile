@@ -104,7 +104,7 @@ bench-slice:
 	signoff run signoff/zpad_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/zpad_slice.bench
 
 bench-top:
-	signoff run signoff/zpad_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/zpad_top.bench
+	signoff run signoff/zpad_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/zpad_top.bench
 
 early-slice: $(SLICE_RESULTS)/3_place.def
 	signoff run signoff/zpad_slice.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/zpad_slice.early

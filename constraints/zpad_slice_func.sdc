@@ -60,10 +60,10 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Scan chains
 # Nothing drives or samples the scan ports in functional mode, where scan_out
-# only shows the state of each chain's last flop. They keep a delay of 0, so
-# that every path stays timed, and the whole cycle, as at the top. Their shift
+# only shows the state of each chain's last flop. They keep a token delay, so
+# that every path stays timed, and nearly the whole cycle, as at the top. Their shift
 # budgets are in the shift SDC.
-set_input_delay {*}$outside -max 0.0 [get_ports scan_in*]
+set_input_delay {*}$outside -max 20.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 20.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -91,7 +91,8 @@ Limits, errors and mode changes
      - A synchronous reset does not reach flops behind a closed clock gate.
      - medium
      - The clock gate is open while its local reset is asserted.
-     - ``test=random_start``; the four-state simulation after reset
+     - ``test=random_start``, the gate-level runs from random and all-ones
+       starts, and the four-state simulation after reset
    * - L3
      - scan_en and test_mode registered at the slice boundary follow pattern
        data during shift.
@@ -171,14 +172,14 @@ Second reading
      - high
      - Each run reserves its tiles' slots in a ring in write order before it
        is dispatched, and the slots free when its last W beat is accepted.
-     - ``test=backpressure`` with one read ID delayed by several hundred
-       cycles
+     - ``test=slow_id``, with one read ID delayed by 400 cycles
    * - R3
      - A lane reuses its held bank word after the same address was refilled
        with another group.
      - high
      - Each held word has a valid bit, cleared by a fill write to its address.
-     - the slice unit bench's refill at the same address; the Murphi pipeline
+     - the slice unit bench's refill at the same address; the lane's
+       assertion that a fill over a held word drops it; the Murphi pipeline
        model
    * - R4
      - The frame-port outputs have 215 ps from the clk pin, which a tree
@@ -196,7 +197,9 @@ Second reading
      - A group holds one contiguous column range and only words wholly inside
        it are valid. An extension refetches the union of the held and needed
        columns from its left end, which reloads the tail.
-     - ``test=corners`` and ``test=workload``; the Murphi pipeline model
+     - every sample of ``test=workload``, ``test=corners`` and
+       ``test=tables``; the slice unit bench's run sequence; the Murphi
+       pipeline model
    * - R6
      - The drop along the slice's M6 straps between M7 crossings is counted
        at neither level.

@@ -261,7 +261,7 @@ Ports                     Input (ps)    Output (ps)   From
 ``m_axis_sts_*``
 slice functional ports    404           404           the top's hub registers and the
                                                       channel wire
-scan ports, func mode     0             0             nothing drives or samples them
+scan ports, func mode     20            20            nothing drives or samples them
 scan ports, shift mode    2000 (top),   2000 (top),   the tester, and 500 ps of the
                           2500 (slice)  2500 (slice)  top's unregistered scan wiring
 ========================  ============  ============  ===============================

@@ -68,3 +68,55 @@ columns, the projection, and more than two samples per lane. Each property was
 seen to fail on a broken copy of the model: a barrier at the beat's arrival, a
 held word that a fill does not clear, a refetch without the union rule, one
 slot only (deadlock), tags not cleared, and a lost beat order.
+
+Top-level testbench
+-------------------
+
+The testbench (``tb/``) drives the top's ports only, with an AXI memory model
+that follows the workload's memory model, a command driver, a status monitor,
+protocol checks in every cycle, and a reference model in SystemVerilog of the
+projection, clamping, filter and write stream. Every written guard sample is
+compared with the reference, every strobe is checked against the face
+interior, and every burst against the 4 KB rule and the write order. Sign-off
+runs it in Verilator, and the figures below are from its bench step on the
+commit that adds this note (52 s for all twelve runs).
+
+================  ===================================================  ======================
+Run               What it shows                                        Review items
+================  ===================================================  ======================
+workload          the 128x128 workload, 31,586 cycles for 184,320      O1, O2, O5, O7
+                  samples
+virus             the power virus, 30,031 cycles: R 0.474 and W        O6
+                  0.217 beats a cycle, 2.85 bank words written a
+                  cycle (the bank reads are not visible at the ports)
+reset             rst_n alone for 16 cycles in eight phases of         L5
+                  traffic, outputs 0 in the cycle after it falls, a
+                  command beat offered in the first cycle after it
+                  rises
+random_start      the same from the start of simulation (RTL from      L2
+                  zeros; random and all-ones starts run on the
+                  netlists)
+axi_errors        read and write error responses reported, nothing
+                  repeated
+backpressure      random back-pressure and gaps on every channel
+commands          malformed, early and repeated packets, a             L4
+                  configuration during a pad command, status
+                  back-pressure
+corners           corner tiles with several tables and N 64            O4
+clamp             guard memory holding markers before the pad          L1
+stale             planes and frames where stale cache data would       R1
+                  show
+slow_id           one read ID delayed by 400 cycles                    R2
+tables            random legal tables, and each illegal kind dropped   O4
+================  ===================================================  ======================
+
+A short four-state run of the same testbench (``make xcheck``) checks that no
+control output is unknown after reset.
+
+What the testbench does not show: the O2 read-ahead and the O3 bank stall
+are visible only inside a slice (an RTL assertion and the slice unit bench
+cover them), R3 and R5 rest on every sample being checked and on the slice
+unit bench, and the new-frame half of R1 is covered by the slice unit bench,
+since a pad command always runs Y, Cb and Cr in order. The RTL's assertions
+are evaluated from the first clock edge, before reset has acted, so the RTL
+runs start from zeros.

@@ -18,14 +18,22 @@ sdc = ["constraints/zpad_slice_shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# Every port is driven and loaded as at the top. The scan ports carry nothing
+# in func mode and keep a token delay of 20 ps there.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.02]
+output_ns = [0.0, 0.02]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # Registered ports on both sides of the boundary: the top's hub registers take
 # 404 ps of the period for clock-to-output, channel wire and setup.
 [[timing.port]]
-name = ["*"]
+name = ["tile_*", "rreq_*", "fill_*", "row_*", "cfg_*", "rst_n"]
+modes = ["func"]
 input_ns = [0.0, 0.404]
 output_ns = [0.0, 0.404]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

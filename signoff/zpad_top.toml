@@ -25,6 +25,34 @@ lef = "build/slice_flow/views/zpad_slice.lef"
 gds = "build/slice_flow/results/asap7/zpad_slice/base/6_final.gds"
 lib = { slow = "build/slice_flow/views/zpad_slice_slow.lib", typical = "build/slice_flow/views/zpad_slice_typical.lib", fast = "build/slice_flow/views/zpad_slice_fast.lib" }
 
+# Budgets of the ports that the locked limits leave open: the scan ports in
+# func mode, where nothing drives or samples them, and every port in shift
+# mode, where the functional ports keep their functional budgets and the scan
+# ports give the tester 40% of the shift period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.02]
+output_ns = [0.0, 0.02]
+
+[[timing.port]]
+name = ["m_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.438]
+output_ns = [0.0, 0.438]
+
+[[timing.port]]
+name = ["s_axis_cmd_*", "m_axis_sts_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
