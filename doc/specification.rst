@@ -211,17 +211,17 @@ workload --seed 1`` and ``--size full --seed 1``). Beats are fill beats per
 tile, stall is the slower lane's cycles lost to fill writes per tile, and wait
 is the cycles a tile waits at the barrier.
 
-=================  =======  =======  =======  =======  =======  =======
-Band               128:     128:     128:     full:    full:    full:
-                   beats    stall    wait     beats    stall    wait
-=================  =======  =======  =======  =======  =======  =======
-luma top, bottom   18.0     11.2     16.6     26.9     15.9     30.8
-luma side          23.1     11.4     25.1     23.7     15.5     26.1
-luma corner        19.2     12.1     20.6     35.4     23.2     44.1
-chroma top, bottom 17.3     12.9     13.5     26.8     15.7     31.9
-chroma side        19.6     13.1     16.1     32.7     22.5     39.5
-chroma corner      18.0     18.9     13.4     34.3     24.9     39.3
-=================  =======  =======  =======  =======  =======  =======
+===================  =======  =======  =======  =======  =======  =======
+Band                 128:     128:     128:     full:    full:    full:
+                     beats    stall    wait     beats    stall    wait
+===================  =======  =======  =======  =======  =======  =======
+luma top, bottom     18.0     11.2     16.6     26.9     15.9     30.8
+luma side            23.1     11.4     25.1     23.7     15.5     26.1
+luma corner          19.2     12.1     20.6     35.4     23.2     44.1
+chroma top, bottom   17.3     12.9     13.5     26.8     15.7     31.9
+chroma side          19.6     13.1     16.1     32.7     22.5     39.5
+chroma corner        18.0     18.9     13.4     34.3     24.9     39.3
+===================  =======  =======  =======  =======  =======  =======
 
 The workload takes 29,188 cycles (seeds 1 to 5 give 28,967 to 29,471), 79%
 of its limit. The full size takes 1,630,128 cycles, 85% of its limit, with the
@@ -232,17 +232,17 @@ of read latency.
 The design parameters were set from the same model. Each row changes one
 parameter from the built design.
 
-=========================================  ==========  ============
-Change                                     128x128     full size
-=========================================  ==========  ============
-built design                               29,188      1,630,128
-runs of one tile                           30,747      1,791,162
-runs of two tiles                          30,163      1,661,291
-ring of 16 tiles                           35,035      1,901,493
-every fetch reads all three beat columns   37,058      1,984,515
-next run only when the slice's run is done 39,081      1,917,556
-a busy group waits for release to widen    31,290      1,815,450
-=========================================  ==========  ============
+============================================  ==========  ============
+Change                                        128x128     full size
+============================================  ==========  ============
+built design                                  29,188      1,630,128
+runs of one tile                              30,747      1,791,162
+runs of two tiles                             30,163      1,661,291
+ring of 16 tiles                              35,035      1,901,493
+every fetch reads all three beat columns      37,058      1,984,515
+next run only when the slice's run is done    39,081      1,917,556
+a busy group waits for release to widen       31,290      1,815,450
+============================================  ==========  ============
 
 So the design reads only the beat columns that a footprint covers, hands a
 slice its next run as soon as the current run's tiles have been sent, lets

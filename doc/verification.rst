@@ -120,3 +120,29 @@ unit bench, and the new-frame half of R1 is covered by the slice unit bench,
 since a pad command always runs Y, Cb and Cr in order. The RTL's assertions
 are evaluated from the first clock edge, before reset has acted, so the RTL
 runs start from zeros.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws its mutants from the whole RTL and
+runs the twelve runs against each. On the commit that adds this section it
+passed (462 s). Six mutants survived, and each still wants a better test. The
+reasons given are our reading of the code, not yet confirmed by a run:
+
+===========================================  =====================================
+Mutant                                       Likely reason
+===========================================  =====================================
+``zpad_tile_walker.sv:410``, bit 17 of the   that bit of a read request is never
+walker's skid request stuck at 0             1 in the runs' small faces
+``zpad_status.sv:66``, ``reserved[0]``       the status queue is never full while
+stuck at 1                                   a completion waits
+``zpad_projection.sv:217``, bit 0 of a       a one-LSB error in a product
+multiply slice stuck at 0                    partial that rounding hides
+``zpad_lane_sequencer.sv:62``, a word        the word registers are always
+gate's reset stuck released                  loaded before use after reset
+``zpad_run_walker.sv:68``, the ``PLANE``     the interior end of the last plane's
+case match inverted                          walk is not reached in a way that
+                                             shows at the ports
+``zpad_write_combiner.sv:220``,              the second write port of the
+``written_valid[1]`` stuck at 0              combiner is rarely used
+===========================================  =====================================
