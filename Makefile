@@ -3,6 +3,20 @@
 SLICE_RTL := $(shell cat rtl/zpad_slice.f)
 TOP_RTL := $(SLICE_RTL) $(shell cat rtl/zpad_top.f)
 
+# CONTENT STAMPS
+# A stage is redone when the content of one of its inputs changes, not its
+# date, since a checkout laid anew gives every file a new date. Each input has
+# a stamp under build/stamps that is rewritten only when its hash changes.
+STAMPS := build/stamps
+stamped = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new && if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+.PHONY: FORCE
+FORCE:
+.SECONDARY:
+.DEFAULT_GOAL := test
+
 include tools/flow.mk
 -include tools/top.mk
 include tools/equivalence.mk
@@ -17,6 +31,19 @@ synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.def
 
 place-slice: $(SLICE_RESULTS)/3_place.def $(SLICE_FLOW)/slice_placed.png
+
+.PHONY: cts-slice grt-slice route-slice final-slice
+
+cts-slice: $(SLICE_RESULTS)/4_cts.def
+
+grt-slice: $(SLICE_RESULTS)/5_1_grt.def
+
+route-slice: $(SLICE_RESULTS)/5_route.def
+
+final-slice: $(SLICE_RESULTS)/6_final.def $(SLICE_FLOW)/slice_final.png
+
+$(SLICE_FLOW)/slice_final.png: $(SLICE_RESULTS)/6_final.def flow/common/save_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl
 
 $(SLICE_FLOW)/slice_placed.png: $(SLICE_RESULTS)/3_place.def flow/common/save_image.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl

@@ -22,7 +22,6 @@ module zpad_fill_path (
   // Only the ten sample bits of each 16-bit container are kept.
   logic         input_valid;
   logic [319:0] input_samples;
-  logic         input_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -32,15 +31,10 @@ module zpad_fill_path (
     end
   end
 
-  zpad_clock_gate u_input_gate (
-    .clk       (clk),
-    .enable    (fill_valid),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (input_clock)
-  );
-
-  always_ff @(posedge input_clock) begin
+  // The samples are taken on every edge and used only while input_valid is
+  // set. A clock gate here would need fill_valid well before the edge, since
+  // the gate's own clock runs ahead of the registers' by most of the tree.
+  always_ff @(posedge clk) begin
     for (int sample = 0; sample < 32; sample++) begin
       input_samples[10*sample +: 10] <= fill_data[16*sample +: 10];
     end

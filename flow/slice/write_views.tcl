@@ -14,9 +14,13 @@ read_liberty $lib_dir/fakeram_256x128.lib
 
 # DESIGN
 read_db $::env(ODB_FILE)
-read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# The port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 
 # TIMING VIEW
 file mkdir $views_dir

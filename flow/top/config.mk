@@ -65,10 +65,35 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/release_regions.tcl
 # Port registers sit at their pins, and a port buffer would have no row to go
-# to while the regions hold.
+# to while the regions hold, so the port buffers come once they are released.
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/global_place_post.tcl
 export DONT_BUFFER_PORTS             = 1
+export PORT_BUFFER_CELL              = BUFx4_ASAP7_75t_L
+export PORT_BUFFER_SKIP              = clk
 export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT               = 100
 export SKIP_REPORT_METRICS           = 1
+
+# CLOCK TREE
+# The top's SRAM clock pins join the register tree after it is built, and the
+# tree reaches the slices' clock pins balanced to the insertion delay that
+# their timing views give. Port budgets count from the mean clock arrival, so
+# the constraints are read again once the tree stands.
+export SRAM_MASTER            = fakeram_256x128
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/cts_post.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 45
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC               = $(SDC_FILE)
+export FLOW_ROOT              = $(PROJECT_DIR)
+export HOLD_SLACK_MARGIN      = 10
+export FLOW_HOLD_MARGIN       = 10
+export SETUP_SLACK_MARGIN     = 0
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/common/sdc_again.tcl
+
+# FINISH
+# The slices' layout comes from their own GDS. The kit's SRAM model has none,
+# and stays an empty cell.
+export ADDITIONAL_GDS  = $(SLICE_VIEWS)/../results/asap7/zpad_slice/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,0 +1,2 @@
+source $::env(FLOW_ROOT)/flow/common/sram_clock.tcl
+source $::env(FLOW_ROOT)/flow/common/cts_repair.tcl

@@ -1,0 +1,39 @@
+# PORT BUFFERS
+# Every input port that switches must meet a buffer first. The placement's
+# timing repair rebuilds logic at the ports and can take the buffer away, so
+# a missing one is put back here, and every input port's net and buffer are
+# kept from repair.
+set block [ord::get_db_block]
+set added 0
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in $::env(PORT_BUFFER_SKIP)} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+
+  if {[$bterm getIoType] eq "INPUT"} {
+    set load [[lindex $iterms 0] getInst]
+    if {[llength $iterms] == 1 && [string match BUF* [[$load getMaster] getName]]} {
+      $load setDoNotTouch 1
+      $net setDoNotTouch 1
+      incr kept
+      continue
+    }
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+      -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]]
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr added
+    continue
+  }
+
+  foreach iterm $iterms {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "port_buffers: $added buffers added, $kept kept"
