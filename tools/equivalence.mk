@@ -14,13 +14,13 @@ EQ_LIBS = $(foreach vt,L SL,$(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(ASA
   $(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_*.lib)) $(ASAP7_NLDM)/fakeram_256x128.lib
 
 # NETLIST FROM A DATABASE
-# Tap cells have no function and no Liberty view, so they are left out.
+# Tap and filler cells have no function, so they are left out.
 # laypnr exits 0 even where a command from its input fails, so the netlist is
 # tested for.
 define eq_write_netlist
 	mkdir -p $(@D)
 	rm -f $@
-	echo 'write_verilog -remove_cells {TAPCELL*} $@' | $(LAYPNR) -no_init -no_splash -threads $(EQ_THREADS) -db $(1)
+	echo 'write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' | $(LAYPNR) -no_init -no_splash -threads $(EQ_THREADS) -db $(1)
 	test -s $@
 endef
 
@@ -67,12 +67,12 @@ $(EQ_HOME)/%/not_equivalent: $(EQ_HOME)/%/job.yaml
 	touch $@
 
 # SLICE
-# The last netlist of the slice's flow is that of placement, after timing repair.
+# The last netlist of the slice's flow is the routed one, after its ECO.
 EQ_SLICE = $(EQ_HOME)/slice
 EQ_SLICE_FAULT = $(EQ_HOME)/slice_fault
-SLICE_LAST_ODB ?= $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+SLICE_LAST_ODB ?= $(SLICE_RESULTS)/6_final.odb
 
-$(EQ_SLICE)/placed.v: $(SLICE_RESULTS)/3_place.def
+$(EQ_SLICE)/placed.v: $(SLICE_RESULTS)/6_final.def
 	$(call eq_write_netlist,$(SLICE_LAST_ODB))
 
 $(EQ_SLICE)/in/ref.v: $(SLICE_RTL) tools/equivalence.mk
@@ -90,11 +90,11 @@ $(EQ_SLICE_FAULT)/job.yaml: $(EQ_SLICE)/in/ref.v $(EQ_SLICE)/placed.v tools/eqch
 # TOP
 # The slices are black boxes of the reference and hardened macros of the
 # netlist, so they are compared at their pins. The top's last netlist is
-# that of placement.
+# the routed one.
 TOP_BUILD ?= $(CURDIR)/build/top_flow
 TOP_RESULTS ?= $(TOP_BUILD)/results/asap7/zpad_top/base
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
-TOP_LAST_ODB ?= $(TOP_RESULTS)/3_place.odb
+TOP_LAST_ODB ?= $(TOP_RESULTS)/6_final.odb
 EQ_TOP = $(EQ_HOME)/top
 EQ_TOP_FAULT = $(EQ_HOME)/top_fault
 

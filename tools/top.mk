@@ -23,7 +23,10 @@ synth-top:
 # and the repair stops at the worst end by default, so it is told to close
 # every end within reach, at high effort.
 TOP_REPAIR_OPTIONS ?= set_opt_config -close_reachable 1, set_effort high
-TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+# The router aims at sign-off timing and mends the last misses on the routed
+# design.
+TOP_PNR_SETTINGS ?= PNR_AIM=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_eco.tcl
+TOP_ORFS = env $(TOP_PNR_SETTINGS) $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(TOP_BUILD) \
   OPENROAD_EXE=$(LAYPNR) \
@@ -48,7 +51,28 @@ place-top:
 	$(TOP_ORFS) do-place
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$(TOP_RESULTS)/3_place.def $(TOP_TO_DEF)
 
-.PHONY: synth-top floorplan-top place-top
+# Each stage after placement starts from the saved database of the one before.
+cts-top:
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) -o $(TOP_RESULTS)/3_place.odb -o $(TOP_RESULTS)/3_place.sdc cts
+	ODB_FILE=$(TOP_RESULTS)/4_cts.odb DEF_FILE=$(TOP_RESULTS)/4_cts.def $(TOP_TO_DEF)
+
+grt-top:
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc grt
+	ODB_FILE=$(TOP_RESULTS)/5_1_grt.odb DEF_FILE=$(TOP_RESULTS)/5_1_grt.def $(TOP_TO_DEF)
+
+route-top:
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc route
+	ODB_FILE=$(TOP_RESULTS)/5_route.odb DEF_FILE=$(TOP_RESULTS)/5_route.def $(TOP_TO_DEF)
+
+final-top:
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
+	test -s $(TOP_RESULTS)/6_final.gds
+
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top
 
 # CHECKS AND VIEWS OF THE PLACED TOP
 TOP_PLACED_DEF = $(TOP_RESULTS)/3_place.def
