@@ -12,7 +12,7 @@ module zpad_fill_broadcast (
 
   // SLICES
   output logic [3:0]   fill_valid,
-  output logic [511:0] fill_data,
+  output logic [319:0] fill_data,      // ten sample bits of each 16-bit container
 
   output logic         read_error
 );
@@ -21,7 +21,7 @@ module zpad_fill_broadcast (
   logic         band_valid;
   logic [1:0]   band_id;
   logic [1:0]   band_resp;
-  logic [511:0] band_data;
+  logic [319:0] band_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -34,7 +34,9 @@ module zpad_fill_broadcast (
   always_ff @(posedge clk) begin
     band_id   <= rid;
     band_resp <= rresp;
-    band_data <= rdata;
+    for (int sample = 0; sample < 32; sample++) begin
+      band_data[10*sample +: 10] <= rdata[16*sample +: 10];
+    end
   end
 
   // BROADCAST REGISTER

@@ -9,7 +9,7 @@ module zpad_fill_path (
   input  logic [1:0]   descriptor_bank,
   output logic         descriptor_full,
   input  logic         fill_valid,
-  input  logic [511:0] fill_data,
+  input  logic [319:0] fill_data,
   output logic [3:0]   fill_write_valid,
   output logic [7:0]   fill_write_address [4],
   output logic [127:0] fill_write_data [4],
@@ -19,7 +19,6 @@ module zpad_fill_path (
   localparam int DEPTH = 64;
 
   // INPUT REGISTER
-  // Only the ten sample bits of each 16-bit container are kept.
   logic         input_valid;
   logic [319:0] input_samples;
 
@@ -35,9 +34,7 @@ module zpad_fill_path (
   // set. A clock gate here would need fill_valid well before the edge, since
   // the gate's own clock runs ahead of the registers' by most of the tree.
   always_ff @(posedge clk) begin
-    for (int sample = 0; sample < 32; sample++) begin
-      input_samples[10*sample +: 10] <= fill_data[16*sample +: 10];
-    end
+    input_samples <= fill_data;
   end
 
   // DESCRIPTOR FIFO

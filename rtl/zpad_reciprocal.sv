@@ -93,13 +93,19 @@ module zpad_reciprocal #(
       endcase
     end
 
+    // The valid bit is a register of the stage, like its quotient bits, so that
+    // it keeps one name from the RTL to the netlist.
+    logic valid;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        stage_valid[stage+1] <= 1'b0;
+        valid <= 1'b0;
       end else if (advance) begin
-        stage_valid[stage+1] <= stage_valid[stage];
+        valid <= stage_valid[stage];
       end
     end
+
+    assign stage_valid[stage+1] = valid;
 
     always_ff @(posedge clk) begin
       if (advance) begin

@@ -48,14 +48,11 @@ module zpad_row_output #(
   // skid state, so a row that was already on its way when the port stalled waits in the skid entry.
   logic                 output_free;
   logic                 output_load;
-  logic                 skid_load;
   logic [ROW_WIDTH-1:0] skid_row;
-  logic                 output_clk;
   logic                 skid_clk;
 
   assign output_free = ~row_valid | row_ready;
   assign output_load = output_free & (skid_valid | in_fire);
-  assign skid_load   = in_fire & ~output_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,27 +78,25 @@ module zpad_row_output #(
     end
   end
 
-  zpad_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (output_load),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (output_clk)
-  );
-
+  // row_ready must not reach a clock gate, whose own clock runs well ahead of
+  // the registers' from which the port budget counts. The output register
+  // takes a load enable, and the skid entry is gated by in_fire alone: it is
+  // written by every row that enters and read only while skid_valid is set.
   zpad_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (in_fire),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    if (skid_valid) begin
-      {row_slot, row_line, row_data} <= skid_row;
-    end else begin
-      {row_slot, row_line, row_data} <= in_row;
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      if (skid_valid) begin
+        {row_slot, row_line, row_data} <= skid_row;
+      end else begin
+        {row_slot, row_line, row_data} <= in_row;
+      end
     end
   end
 

@@ -22,7 +22,7 @@ module zpad_slice #(
   output logic [6:0]   rreq_column,
 
   input  logic         fill_valid,
-  input  logic [511:0] fill_data,
+  input  logic [319:0] fill_data,
 
   output logic         row_valid,
   input  logic         row_ready,

@@ -289,7 +289,7 @@ module zpad_top (
 
   // FILL BROADCAST
   logic [3:0]   fill_valid;
-  logic [511:0] fill_data;
+  logic [319:0] fill_data;
 
   zpad_fill_broadcast u_fill_broadcast (
     .clk        (clk),

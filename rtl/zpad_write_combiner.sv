@@ -572,7 +572,7 @@ module zpad_write_combiner (
   // HUB REGISTERS
   // An SRAM pair that was not read in stage A gives zeros, never its output.
   logic         w_hub_valid;
-  logic [519:0] w_hub_data;        // {data, strobe halves, last, run tiles, run end, first beat}
+  logic [581:0] w_hub_data;        // {data, strobes, last, run tiles, run end, first beat}
   logic         aw_hub_valid;
   logic [43:0]  aw_hub_data;       // {address, length minus one}
   logic [255:0] low_half;
@@ -601,7 +601,8 @@ module zpad_write_combiner (
   );
 
   always_ff @(posedge w_hub_clk) begin
-    w_hub_data <= {high_half, low_half, b_half_high, b_half_low, b_burst_end, b_run_count, b_run_end, b_burst_start};
+    w_hub_data <= {high_half, low_half, {32{b_half_high}}, {32{b_half_low}}, b_burst_end, b_run_count, b_run_end,
+                   b_burst_start};
   end
 
   // The address leaves two cycles ahead of its first data beat, so that the data
@@ -618,7 +619,7 @@ module zpad_write_combiner (
   logic [4:0]   w_accepted_tag;
   logic [3:0]   aw_ahead;          // addresses accepted before their first data beat
   logic [43:0]  aw_out;
-  logic [519:0] w_out;
+  logic [581:0] w_out;
 
   zpad_port_channel #(
     .WIDTH      (44),
@@ -648,7 +649,7 @@ module zpad_write_combiner (
   assign m_axi_awlen  = {4'd0, aw_out[3:0]};
 
   zpad_port_channel #(
-    .WIDTH      (520),
+    .WIDTH      (582),
     .DEPTH      (6),
     .TAG_WIDTH  (5),
     .USE_MARK   (1'b1),
@@ -671,8 +672,10 @@ module zpad_write_combiner (
     .accepted_tag     (w_accepted_tag)
   );
 
-  assign m_axi_wdata = w_out[519:8];
-  assign m_axi_wstrb = {{32{w_out[7]}}, {32{w_out[6]}}};
+  // Each strobe bit has a register of its own, since one register at the band
+  // cannot drive 32 pins along it within the port budget.
+  assign m_axi_wdata = w_out[581:70];
+  assign m_axi_wstrb = w_out[69:6];
   // wlast is qualified by wvalid, so that it is known whenever the block is out of reset.
   assign m_axi_wlast = w_out[5] & m_axi_wvalid;
 

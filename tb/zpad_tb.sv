@@ -31,6 +31,15 @@ module zpad_tb;
     end
   end
 
+  // The block's own assertions are held off until the first reset has passed
+  // its synchronizers, since a netlist may start from any state.
+  initial begin
+    $assertoff(0, dut);
+    wait (armed);
+    repeat (8) @(posedge clk);
+    $asserton(0, dut);
+  end
+
   // PORTS
   logic [1:0]   m_axi_arid;
   logic [39:0]  m_axi_araddr;
@@ -479,18 +488,42 @@ module zpad_tb;
     end
   endtask
 
+  // N = 1216 and G = 64. Every edge of face 0 meets the bottom edge of its neighbor, so the first
+  // tile rows read source lines from 1024 up. At this size the depth of the overhang 115 lands
+  // within one LSB of a rounding step, which shows a product that is short by one.
+  function automatic config_t large_config();
+    config_t c;
+    longint base [3];
+    c = workload_config();
+    base = '{64'h00_0000_0000, 64'h00_0200_0000, 64'h00_0280_0000};
+    set_layout(c, 1216, 64, base);
+    for (int side = 0; side < 4; side++) begin
+      c.shared_edge[side] = 2;
+    end
+    return c;
+  endfunction
+
+  localparam int LARGE_SAMPLES = 16 * 1344;   // first tile row of face 0
+
   task automatic run_reset();
     config_t c;
     logic mid_burst;
     longint taken_before;
+    int waited;
     c = small_config(0, 64'h0);
 
-    // Mid-traffic
-    send_config(c);
+    // Mid-traffic, on a large face with read addresses held back
+    memory.ar_ready_percent = 50;
+    send_config(large_config());
     send_pad(11);
-    wait_cycles(3000);
-    if (!writes.running || writes.beat_count == 0) begin
-      fail("no write traffic before the mid-traffic reset");
+    waited = 0;
+    while (writes.samples < LARGE_SAMPLES && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!writes.running || writes.samples < LARGE_SAMPLES) begin
+      fail($sformatf("%0d guard samples written before the mid-traffic reset, %0d due",
+                     writes.samples, LARGE_SAMPLES));
     end
     pulse_reset(c);
 

@@ -30,7 +30,7 @@ module zpad_slice_unit_tb;
   logic [11:0]  rreq_line;
   logic [6:0]   rreq_column;
   logic         fill_valid = 1'b0;
-  logic [511:0] fill_data;
+  logic [319:0] fill_data;
   logic         row_valid;
   logic         row_ready = 1'b0;
   logic [4:0]   row_slot;
@@ -352,9 +352,9 @@ module zpad_slice_unit_tb;
         automatic int guard = guard_of(request.plane);
         for (int sample = 0; sample < 32; sample++) begin
           automatic int x = 32 * request.column + sample;
-          fill_data[16 * sample +: 16] <= (x < size + 2 * guard)
-                                        ? 16'(picture(request.plane, request.face, x, request.line, picture_seed))
-                                        : 16'd0;
+          fill_data[10 * sample +: 10] <= (x < size + 2 * guard)
+                                        ? 10'(picture(request.plane, request.face, x, request.line, picture_seed))
+                                        : 10'd0;
         end
         fill_valid <= 1'b1;
         beats++;

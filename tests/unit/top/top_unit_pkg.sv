@@ -33,6 +33,15 @@ package top_unit_pkg;
     return beat;
   endfunction
 
+  // The slices receive the ten sample bits of each 16-bit container.
+  function automatic logic [319:0] fill_samples(logic [511:0] beat);
+    logic [319:0] samples;
+    for (int sample = 0; sample < 32; sample++) begin
+      samples[10*sample +: 10] = beat[16*sample +: 10];
+    end
+    return samples;
+  endfunction
+
   function automatic longint unsigned read_address(int plane, int face, int line, int column);
     return base[plane] + face * stride[plane] + line * pitch[plane] + column * 64;
   endfunction

@@ -16,7 +16,7 @@ module zpad_slice (
   output logic [11:0]  rreq_line,
   output logic [6:0]   rreq_column,
   input  logic         fill_valid,
-  input  logic [511:0] fill_data,
+  input  logic [319:0] fill_data,
   output logic         row_valid,
   input  logic         row_ready,
   output logic [4:0]   row_slot,
@@ -106,7 +106,7 @@ module zpad_slice (
           longint unsigned address;
           longint unsigned beat_cycle;
           address = expected.pop_front();
-          if (fill_data !== memory_beat(address)) begin
+          if (fill_data !== fill_samples(memory_beat(address))) begin
             fail($sformatf("%m: fill data of address %0h differ", address));
           end
           beat_cycle = (r_cycle[index].size() != 0) ? r_cycle[index].pop_front() : 0;
