@@ -59,6 +59,53 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the block's reset, asserted asynchronously and released through the two-stage synchronizer"
 
+# Each read beat carries 32 samples in 16-bit containers, of which only the
+# ten sample bits are taken into the band register.
+[[allow]]
+what = "unread_input"
+names = [
+  "m_axi_rdata[10]", "m_axi_rdata[11]", "m_axi_rdata[12]", "m_axi_rdata[13]", "m_axi_rdata[14]",
+  "m_axi_rdata[15]", "m_axi_rdata[26]", "m_axi_rdata[27]", "m_axi_rdata[28]", "m_axi_rdata[29]",
+  "m_axi_rdata[30]", "m_axi_rdata[31]", "m_axi_rdata[42]", "m_axi_rdata[43]", "m_axi_rdata[44]",
+  "m_axi_rdata[45]", "m_axi_rdata[46]", "m_axi_rdata[47]", "m_axi_rdata[58]", "m_axi_rdata[59]",
+  "m_axi_rdata[60]", "m_axi_rdata[61]", "m_axi_rdata[62]", "m_axi_rdata[63]", "m_axi_rdata[74]",
+  "m_axi_rdata[75]", "m_axi_rdata[76]", "m_axi_rdata[77]", "m_axi_rdata[78]", "m_axi_rdata[79]",
+  "m_axi_rdata[90]", "m_axi_rdata[91]", "m_axi_rdata[92]", "m_axi_rdata[93]", "m_axi_rdata[94]",
+  "m_axi_rdata[95]", "m_axi_rdata[106]", "m_axi_rdata[107]", "m_axi_rdata[108]", "m_axi_rdata[109]",
+  "m_axi_rdata[110]", "m_axi_rdata[111]", "m_axi_rdata[122]", "m_axi_rdata[123]", "m_axi_rdata[124]",
+  "m_axi_rdata[125]", "m_axi_rdata[126]", "m_axi_rdata[127]", "m_axi_rdata[138]", "m_axi_rdata[139]",
+  "m_axi_rdata[140]", "m_axi_rdata[141]", "m_axi_rdata[142]", "m_axi_rdata[143]", "m_axi_rdata[154]",
+  "m_axi_rdata[155]", "m_axi_rdata[156]", "m_axi_rdata[157]", "m_axi_rdata[158]", "m_axi_rdata[159]",
+  "m_axi_rdata[170]", "m_axi_rdata[171]", "m_axi_rdata[172]", "m_axi_rdata[173]", "m_axi_rdata[174]",
+  "m_axi_rdata[175]", "m_axi_rdata[186]", "m_axi_rdata[187]", "m_axi_rdata[188]", "m_axi_rdata[189]",
+  "m_axi_rdata[190]", "m_axi_rdata[191]", "m_axi_rdata[202]", "m_axi_rdata[203]", "m_axi_rdata[204]",
+  "m_axi_rdata[205]", "m_axi_rdata[206]", "m_axi_rdata[207]", "m_axi_rdata[218]", "m_axi_rdata[219]",
+  "m_axi_rdata[220]", "m_axi_rdata[221]", "m_axi_rdata[222]", "m_axi_rdata[223]", "m_axi_rdata[234]",
+  "m_axi_rdata[235]", "m_axi_rdata[236]", "m_axi_rdata[237]", "m_axi_rdata[238]", "m_axi_rdata[239]",
+  "m_axi_rdata[250]", "m_axi_rdata[251]", "m_axi_rdata[252]", "m_axi_rdata[253]", "m_axi_rdata[254]",
+  "m_axi_rdata[255]", "m_axi_rdata[266]", "m_axi_rdata[267]", "m_axi_rdata[268]", "m_axi_rdata[269]",
+  "m_axi_rdata[270]", "m_axi_rdata[271]", "m_axi_rdata[282]", "m_axi_rdata[283]", "m_axi_rdata[284]",
+  "m_axi_rdata[285]", "m_axi_rdata[286]", "m_axi_rdata[287]", "m_axi_rdata[298]", "m_axi_rdata[299]",
+  "m_axi_rdata[300]", "m_axi_rdata[301]", "m_axi_rdata[302]", "m_axi_rdata[303]", "m_axi_rdata[314]",
+  "m_axi_rdata[315]", "m_axi_rdata[316]", "m_axi_rdata[317]", "m_axi_rdata[318]", "m_axi_rdata[319]",
+  "m_axi_rdata[330]", "m_axi_rdata[331]", "m_axi_rdata[332]", "m_axi_rdata[333]", "m_axi_rdata[334]",
+  "m_axi_rdata[335]", "m_axi_rdata[346]", "m_axi_rdata[347]", "m_axi_rdata[348]", "m_axi_rdata[349]",
+  "m_axi_rdata[350]", "m_axi_rdata[351]", "m_axi_rdata[362]", "m_axi_rdata[363]", "m_axi_rdata[364]",
+  "m_axi_rdata[365]", "m_axi_rdata[366]", "m_axi_rdata[367]", "m_axi_rdata[378]", "m_axi_rdata[379]",
+  "m_axi_rdata[380]", "m_axi_rdata[381]", "m_axi_rdata[382]", "m_axi_rdata[383]", "m_axi_rdata[394]",
+  "m_axi_rdata[395]", "m_axi_rdata[396]", "m_axi_rdata[397]", "m_axi_rdata[398]", "m_axi_rdata[399]",
+  "m_axi_rdata[410]", "m_axi_rdata[411]", "m_axi_rdata[412]", "m_axi_rdata[413]", "m_axi_rdata[414]",
+  "m_axi_rdata[415]", "m_axi_rdata[426]", "m_axi_rdata[427]", "m_axi_rdata[428]", "m_axi_rdata[429]",
+  "m_axi_rdata[430]", "m_axi_rdata[431]", "m_axi_rdata[442]", "m_axi_rdata[443]", "m_axi_rdata[444]",
+  "m_axi_rdata[445]", "m_axi_rdata[446]", "m_axi_rdata[447]", "m_axi_rdata[458]", "m_axi_rdata[459]",
+  "m_axi_rdata[460]", "m_axi_rdata[461]", "m_axi_rdata[462]", "m_axi_rdata[463]", "m_axi_rdata[474]",
+  "m_axi_rdata[475]", "m_axi_rdata[476]", "m_axi_rdata[477]", "m_axi_rdata[478]", "m_axi_rdata[479]",
+  "m_axi_rdata[490]", "m_axi_rdata[491]", "m_axi_rdata[492]", "m_axi_rdata[493]", "m_axi_rdata[494]",
+  "m_axi_rdata[495]", "m_axi_rdata[506]", "m_axi_rdata[507]", "m_axi_rdata[508]", "m_axi_rdata[509]",
+  "m_axi_rdata[510]", "m_axi_rdata[511]",
+]
+reason = "bits 10 to 15 of each 16-bit sample container carry no sample data and are not read"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -21,8 +21,11 @@ foreach bterm [$block getBTerms] {
       incr kept
       continue
     }
+    # Bus brackets stay out of the new names, which the parasitics would
+    # otherwise carry escaped and no longer match.
+    set base [string map {[ _ ] {}} [$bterm getName]]
     set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
-      -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]]
+      -buffer_name port_buffer_$base -net_name port_net_$base]
     [$block findInst [get_full_name $buffer]] setDoNotTouch 1
     $net setDoNotTouch 1
     incr added

@@ -31,6 +31,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
 # FLOORPLAN
+# The platform assigns its track script after the design's settings.
+override export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 1.08
@@ -48,7 +50,9 @@ export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 # PINS
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# Pins keep a free track between them on each layer, so that the top's router
+# can reach every one of them at the edge.
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL = $(SLICE_DIR)/pin_place.tcl
 
 # PLACEMENT

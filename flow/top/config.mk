@@ -28,6 +28,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(SLICE_VIEWS)/zpad_slice_slow.lib
 
 # FLOORPLAN
+# The platform assigns its track script after the design's settings.
+override export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
 # The die is sized from the slice abstract in the floorplan hook.
 export SLICE_CHANNEL_UM  = 10
 export SPINE_UM          = 60
@@ -87,8 +89,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(SDC_FILE)
 export FLOW_ROOT              = $(PROJECT_DIR)
-export HOLD_SLACK_MARGIN      = 10
-export FLOW_HOLD_MARGIN       = 10
+# The top keeps 4 ps of hold in hand. Its own paths time alike flat and
+# alone, and with 10 ps the shift paths between scan neighbours took over
+# 5,000 hold buffers.
+export HOLD_SLACK_MARGIN      = 4
+export FLOW_HOLD_MARGIN       = 4
 export SETUP_SLACK_MARGIN     = 0
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/common/sdc_again.tcl
 

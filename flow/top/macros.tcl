@@ -28,7 +28,7 @@ foreach inst $slices {
     utl::error FLW 712 "Slice instance [$inst getName] has no index 0 to 3."
   }
   lassign [dict get $slice_places $index] x y orientation
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
@@ -58,6 +58,6 @@ set sram_places [list \
 
 foreach name $srams place $sram_places {
   lassign $place x y orientation
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
 }
