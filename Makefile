@@ -22,6 +22,69 @@ include tools/flow.mk
 include tools/equivalence.mk
 -include tools/poppy.mk
 include tests/unit/slice/slice.mk
+-include tools/flat.mk
+
+# SCAN CHAINS
+# The chains are traced in netlists written from the final layouts, and
+# shifted in the simulator through tools/poppy.mk.
+SCAN_BUILD ?= build/scan_sim
+SCAN_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
+SCAN_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+SCAN_SLICE_LEF ?= $(SLICE_VIEWS)/zpad_slice.lef
+SCAN_SLICE_NETLIST ?= $(SCAN_BUILD)/netlist/zpad_slice.v
+SCAN_TOP_NETLIST ?= $(SCAN_BUILD)/netlist/zpad_top.v
+SCAN_FAULT_NETLIST = $(SCAN_BUILD)/faults/zpad_slice_short.v
+SCAN_ENABLE_FAULT_NETLIST = $(SCAN_BUILD)/faults/zpad_slice_enable.v
+SCAN_TRACE = python3 scripts/scan_chains.py
+
+$(SCAN_BUILD)/netlist/zpad_slice.v: $(SCAN_SLICE_DEF) tests/scan/def_to_verilog.tcl
+	mkdir -p $(@D)
+	DEF_FILE=$< VERILOG_FILE=$@ openroad -no_init -exit tests/scan/def_to_verilog.tcl > $(@D)/zpad_slice.log 2>&1
+
+$(SCAN_BUILD)/netlist/zpad_top.v: $(SCAN_TOP_DEF) $(SCAN_SLICE_LEF) tests/scan/def_to_verilog.tcl
+	mkdir -p $(@D)
+	DEF_FILE=$< EXTRA_LEFS=$(SCAN_SLICE_LEF) VERILOG_FILE=$@ openroad -no_init -exit tests/scan/def_to_verilog.tcl > $(@D)/zpad_top.log 2>&1
+
+$(SCAN_BUILD)/slice/chains.json: $(SCAN_SLICE_NETLIST) scripts/scan_chains.py
+	mkdir -p $(@D)
+	$(SCAN_TRACE) $< --chains 8 --rtl rtl/zpad_slice.f --json $@ | tee $(@D)/chains.log
+	test -f $@
+
+$(SCAN_BUILD)/top/chains.json: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) scripts/scan_chains.py
+	mkdir -p $(@D)
+	$(SCAN_TRACE) $< --block $(SCAN_SLICE_NETLIST) --block-chains 8 --chains 40 \
+	  --rtl rtl/zpad_top.f rtl/zpad_slice.f --json $@ | tee $(@D)/chains.log
+	test -f $@
+
+$(SCAN_BUILD)/slice/scan_dut.svh: $(SCAN_BUILD)/slice/chains.json $(SCAN_SLICE_NETLIST) tests/scan/make_bench.py
+	python3 tests/scan/make_bench.py $< $(SCAN_SLICE_NETLIST) --out $(@D)
+
+$(SCAN_BUILD)/top/scan_dut.svh: $(SCAN_BUILD)/top/chains.json $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) tests/scan/make_bench.py
+	python3 tests/scan/make_bench.py $< $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) --out $(@D)
+
+$(SCAN_FAULT_NETLIST): $(SCAN_SLICE_NETLIST) tests/cases/scan_faults.py scripts/scan_chains.py
+	python3 tests/cases/scan_faults.py $< $@ --fault shorten --chain 3
+
+$(SCAN_ENABLE_FAULT_NETLIST): $(SCAN_SLICE_NETLIST) tests/cases/scan_faults.py scripts/scan_chains.py
+	python3 tests/cases/scan_faults.py $< $@ --fault enable
+
+.PHONY: scan-slice scan-top scan-faults
+
+scan-slice: scan-sim-slice
+
+scan-top: scan-sim-top
+
+scan-sim-faults: $(SCAN_FAULT_NETLIST)
+
+# The tracer must fail on a shortened chain and on a tied scan enable, and
+# the shift on the shortened chain, which tools/poppy.mk expects to be chain 3.
+scan-faults: $(SCAN_FAULT_NETLIST) $(SCAN_ENABLE_FAULT_NETLIST) scan-sim-faults
+	! $(SCAN_TRACE) $(SCAN_FAULT_NETLIST) --chains 8 --rtl rtl/zpad_slice.f > $(SCAN_BUILD)/faults/short.log
+	grep ERROR $(SCAN_BUILD)/faults/short.log
+	grep -q 'scan flops are on no chain' $(SCAN_BUILD)/faults/short.log
+	! $(SCAN_TRACE) $(SCAN_ENABLE_FAULT_NETLIST) --chains 8 --rtl rtl/zpad_slice.f > $(SCAN_BUILD)/faults/enable.log
+	grep ERROR $(SCAN_BUILD)/faults/enable.log
+	grep -q 'SE pins are not on port scan_en' $(SCAN_BUILD)/faults/enable.log
 
 # SLICE LAYOUT
 .PHONY: synth-slice floorplan-slice place-slice
@@ -131,7 +194,7 @@ bench-slice:
 	signoff run signoff/zpad_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/zpad_slice.bench
 
 bench-top:
-	signoff run signoff/zpad_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/zpad_top.bench
+	signoff run signoff/zpad_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/zpad_top.bench
 
 early-slice: $(SLICE_RESULTS)/3_place.def
 	signoff run signoff/zpad_slice.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/zpad_slice.early
@@ -142,8 +205,9 @@ early-top:
 # TEST
 # Every step runs even when an earlier one fails, and the count closes the run.
 TEST_STEPS := model-test unit-datapath slice-unit unit-top bench-slice bench-top \
-              place-slice check-floorplan-slice check-floorplan-faults early-slice equiv-slice \
-              views-slice synth-top floorplan-top place-top check-floorplan-top measure-top early-top equiv-top
+              place-slice check-floorplan-slice check-floorplan-faults early-slice final-slice \
+              views-slice equiv-slice synth-top floorplan-top place-top check-floorplan-top measure-top \
+              early-top cts-top grt-top route-top final-top equiv-top
 
 .PHONY: test
 
