@@ -34,7 +34,7 @@ $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(call stamped,constraints/zpad_s
 	cp $(SLICE_NETLIST) $@
 	cp constraints/zpad_slice_flow.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
 
-$(SLICE_RESULTS)/2_floorplan.def: $(SLICE_RESULTS)/1_2_yosys.v $(call stamped,flow/slice/config.mk \
+$(SLICE_RESULTS)/2_floorplan.def: $(SLICE_RESULTS)/1_2_yosys.v $(call stamped,flow/slice/config.mk flow/common/tracks.tcl \
   flow/slice/macro_place.tcl flow/slice/pdn.tcl flow/slice/scan_swap.tcl)
 	rm -f $(SLICE_RESULTS)/2_* $(SLICE_RESULTS)/3_*
 	$(SLICE_ORFS) floorplan
