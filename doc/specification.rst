@@ -274,7 +274,17 @@ must hold the clock insertion, the output register's clock-to-output, the
 reset gate and the wire to the pin. The frame-port registers therefore sit in
 the north band next to their pins, the AR, AW and W channels have a register
 stage between the hub and the band, and the frame port's reset synchronizer
-sits with them. The clock tree is to give these registers an early branch.
+sits with them. Every bit of ``m_axi_wstrb`` has its own output register. An
+early clock branch for these registers can give them little, since sign-off
+holds every register on a port path within 5% of the period (33.7 ps) of the
+mean arrival, and none is built.
+
+No input port and no late logic may reach a clock gate's enable. The gate's
+own clock arrives ahead of its registers by the depth of the tree below it,
+about 180 ps in the slice, and the port budget counts from the registers'
+mean. Registers loaded from a port or from late logic take a load enable
+instead (the slice's fill input register, row output register and the top's
+configuration shadow).
 
 The slice's ports are registered on both sides. Of the period the top's hub
 register, the channel wire and the slice pin take 404 ps (60%), and the slice
@@ -295,9 +305,11 @@ pairs. Pair ``k`` holds lane 0 bank ``k`` (MY) and lane 1 bank ``k`` (R0) across
 the bank's shared write register, both lanes' word registers and alignment,
 and the horizontal filter stages. The band between the SRAM row and the inner
 edge holds the projections, the vertical filters, the walker, the tags and the
-fill path. The 925 ports lie on the edge that faces the spine (east for
-u_slice0), between 0 and 48 um from the corner next to the hub. The core is
-66% used after placement (cells, taps and macros over the core).
+fill path. The 733 ports lie on M6 along the whole edge that faces the spine
+(east for u_slice0), with a free track between pins, so that every pin has a
+straight M6 track into the spine. Packed on M4 and M6 below the SRAM row, the
+first 925 ports left the top's router with shorts at the pin corners. The
+fill port carries only the ten sample bits of each container (320 of 512).
 
 The top is a 2:1 die of 587.0 x 293.5 um. A north band 20 um tall across the
 die holds the frame-port registers beside their pins, which lie on the north
@@ -320,7 +332,13 @@ Both levels have M1 rails and M2 followpins, M5 vertical straps (0.12 um at
 5.4 um) and M6 horizontal straps (0.288 um at 5.4 um). Over each of the
 slice's four pin channels the M5 straps are three times as dense (1.8 um),
 since the horizontal filters sit there. The SRAMs' M4 supply rails are joined
-by M5 straps across each macro. The slice's supply pins are its M6 straps.
+by M5 straps across each macro. The slice's supply pins are its M6 straps. At the top, the M5 and M6 straps
+and the cell rows stop 3 um short of the slices' long sides, which leaves the
+router room to reach the M6 pins.
+
+M6 tracks start at 12 nm at both levels, like M4's, in place of the kit's
+16 nm, because a slice mirrored about the x axis lands on the top's tracks on
+both layers only with equal offsets.
 
 The top adds M7 straps (0.544 um at 10.8 um) across the whole die, joined to
 every slice's M6 pins, and M8 and M9 as arrays of 2 um straps (the layers'

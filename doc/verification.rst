@@ -117,32 +117,45 @@ What the testbench does not show: the O2 read-ahead and the O3 bank stall
 are visible only inside a slice (an RTL assertion and the slice unit bench
 cover them), R3 and R5 rest on every sample being checked and on the slice
 unit bench, and the new-frame half of R1 is covered by the slice unit bench,
-since a pad command always runs Y, Cb and Cr in order. The RTL's assertions
-are evaluated from the first clock edge, before reset has acted, so the RTL
-runs start from zeros.
+since a pad command always runs Y, Cb and Cr in order. The testbench holds
+the block's assertions off until its first reset has passed the
+synchronizers, so that gate simulation may start from any state. The RTL
+runs still start from zeros.
 
 Mutants
 -------
 
 The sign-off command's mutant check draws its mutants from the whole RTL and
-runs the twelve runs against each. On the commit that adds this section it
-passed (462 s). Six mutants survived, and each still wants a better test. The
-reasons given are our reading of the code, not yet confirmed by a run:
+runs the twelve runs against each. Six mutants survived the first draw. The
+``reset`` run was then made to reset in the middle of a 1216-sample face
+(guard 64, every edge of face 0 meeting a neighbor's bottom edge) with read
+addresses held back half of the time, which kills two of them. Of the
+others, two were shown to change no output by proofs run once on the RTL of
+that commit (SymbiYosys k-induction and a Yosys SAT check from any state).
+The proofs are not kept in the repository and were not run again. The
+sequencer mutant was shown equal at every output while its sample is valid;
+that the lane ignores an invalid sample rests on reading the RTL. The status
+mutant is a real survivor.
 
-===========================================  =====================================
-Mutant                                       Likely reason
-===========================================  =====================================
-``zpad_tile_walker.sv:410``, bit 17 of the   that bit of a read request is never
-walker's skid request stuck at 0             1 in the runs' small faces
-``zpad_status.sv:66``, ``reserved[0]``       the status queue is never full while
-stuck at 1                                   a completion waits
-``zpad_projection.sv:217``, bit 0 of a       a one-LSB error in a product
-multiply slice stuck at 0                    partial that rounding hides
-``zpad_lane_sequencer.sv:62``, a word        the word registers are always
-gate's reset stuck released                  loaded before use after reset
-``zpad_run_walker.sv:68``, the ``PLANE``     the interior end of the last plane's
-case match inverted                          walk is not reached in a way that
-                                             shows at the ports
-``zpad_write_combiner.sv:220``,              the second write port of the
-``written_valid[1]`` stuck at 0              combiner is rarely used
-===========================================  =====================================
+=========================================  =================  ==========================================
+Mutant                                     Outcome            Cause
+=========================================  =================  ==========================================
+``zpad_tile_walker.sv:410``, bit 17 of     killed by          line bit 10 of a request that lands in
+the skid request stuck at 0                ``reset``          the skid entry, which needs lines from
+                                                              1024 up
+``zpad_projection.sv:217``, bit 0 of a     killed by          the depth moves only where the product
+multiply slice stuck at 0                  ``reset``          lies within 32 of a rounding step, first
+                                                              reached at N 1216, G 64
+``zpad_run_walker.sv:68``, ``PLANE``       no output          the stale value is read only where
+match inverted                             changes (proof)    ``side_row`` is false, since G is at
+                                                              least 32
+``zpad_write_combiner.sv:220``,            no output          port 1 only takes rows from odd slots,
+``written_valid[1]`` for slot 30           changes (proof)    so the term is always false
+``zpad_lane_sequencer.sv:62``, a word      equal while        ``column`` is loaded with 0 by the take
+register's reset removed                   valid (proof, in   that raises ``sample_valid``
+                                           part)
+``zpad_status.sv:66``, ``reserved[0]``     survives           a completion word can move by a cycle or
+stuck at 1                                                    two against a write response, which the
+                                                              status checker's eight-cycle order
+                                                              window accepts
+=========================================  =================  ==========================================

@@ -334,7 +334,6 @@ module zpad_cmd_parser (
   logic [426:0] stage_flat;
   logic [426:0] shadow;
   logic [426:0] active;
-  logic         shadow_clk;
   logic         active_clk;
 
   assign stage_flat = {stage_beat[9][47:32], stage_beat[7][47:32], stage_beat[5][47:32],
@@ -343,17 +342,13 @@ module zpad_cmd_parser (
                        stage_beat[3],        stage_beat[2],        stage_beat[1],
                        stage_beat[0][23:16], stage_beat[0][10:0]};
 
-  zpad_clock_gate u_shadow_gate (
-    .clk       (clk),
-    .enable    (config_commit),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (shadow_clk)
-  );
-
   // The last beat is still in the input register at commit, so beat 9 is taken from there.
-  always_ff @(posedge shadow_clk) begin
-    shadow <= {beat_data[47:32], stage_flat[410:379], beat_data[31:0], stage_flat[346:0]};
+  // config_commit comes from the checks of that beat, too late for a clock gate, whose own
+  // clock runs well ahead of the registers', so the shadow takes a load enable.
+  always_ff @(posedge clk) begin
+    if (config_commit) begin
+      shadow <= {beat_data[47:32], stage_flat[410:379], beat_data[31:0], stage_flat[346:0]};
+    end
   end
 
   // ACTIVE

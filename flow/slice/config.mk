@@ -48,7 +48,7 @@ export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 
 # PINS
-export IO_PLACER_H = M4 M6
+export IO_PLACER_H = M6
 export IO_PLACER_V = M5
 # Pins keep a free track between them on each layer, so that the top's router
 # can reach every one of them at the edge.

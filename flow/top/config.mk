@@ -42,7 +42,7 @@ export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACE_HALO    = 0 0
-export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_X   = 3.2
 export MACRO_ROWS_HALO_Y   = 1
 export REMOVE_ABC_BUFFERS  = 0
 

@@ -31,7 +31,7 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells zpad_slice
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells zpad_slice -halo {3.0 1.0 3.0 1.0}
 connect_m6_to_m7 slice
 
 # COMBINER SRAMS

@@ -1,0 +1,19 @@
+name,figure,value
+zpad_slice,bench_pad_cycles,31586
+zpad_slice,bench_pad_samples,184320
+zpad_slice,bench_virus_bank_writes_per_cycle,2.8467
+zpad_slice,bench_virus_cycles,30031
+zpad_slice,bench_virus_r_beats_per_cycle,0.4744
+zpad_slice,bench_virus_w_beats_per_cycle,0.2174
+zpad_slice,cell_area_um2,11696
+zpad_slice,core_area_um2,33375.7
+zpad_slice,die_area_um2,34293.7
+zpad_slice,excepted_endpoints,0
+zpad_slice,exceptions,2
+zpad_slice,hold_slack_ns,0.009465
+zpad_slice,period_ns,0.6734
+zpad_slice,power_mw,76.8266
+zpad_slice,setup_slack_ns,0.004844
+zpad_slice,synth_cells,63781
+zpad_slice,timed_endpoints,66160
+zpad_slice,wire_length_um,521876
