@@ -88,7 +88,7 @@ check-floorplan-top:
 	python3 scripts/measure_channels.py $(TOP_PLACED_DEF) --lef $(SLICE_VIEWS)/zpad_slice.lef
 
 image-top:
-	IMAGE_LEFS='$(TOP_IMAGE_LEFS)' IMAGE_DEF=$(TOP_PLACED_DEF) IMAGE_PNG=$(TOP_BUILD)/top_placed.png \
+	IMAGE_LEFS='$(TOP_IMAGE_LEFS)' IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_PNG=$(TOP_BUILD)/top_final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl
 
 # The supply sources of both levels' drop analysis are committed, and are
