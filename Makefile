@@ -127,6 +127,14 @@ check-floorplan-faults: $(SLICE_RESULTS)/3_place.def
 measure-top:
 	openroad -python -no_splash scripts/measure_layout.py $(TOP_RESULTS)/3_place.def $(SLICE_VIEWS)/zpad_slice.lef --max-slvt 32
 
+# Utilization, SLVT share and channels of the final layouts.
+.PHONY: measure-final
+
+measure-final:
+	openroad -python -no_splash scripts/measure_layout.py $(SLICE_RESULTS)/6_final.def --max-slvt 32
+	openroad -python -no_splash scripts/measure_layout.py $(TOP_RESULTS)/6_final.def $(SLICE_VIEWS)/zpad_slice.lef --max-slvt 32
+	python3 scripts/measure_channels.py $(TOP_RESULTS)/6_final.def --lef $(SLICE_VIEWS)/zpad_slice.lef
+
 # EQUIVALENCE
 .PHONY: equiv-slice equiv-slice-fault equiv-top equiv-top-fault
 
@@ -207,7 +215,8 @@ early-top:
 TEST_STEPS := model-test unit-datapath slice-unit unit-top bench-slice bench-top \
               place-slice check-floorplan-slice check-floorplan-faults early-slice final-slice \
               views-slice equiv-slice synth-top floorplan-top place-top check-floorplan-top measure-top \
-              early-top cts-top grt-top route-top final-top equiv-top
+              early-top cts-top grt-top route-top final-top equiv-top measure-final \
+              scan-slice scan-faults
 
 .PHONY: test
 

@@ -100,8 +100,7 @@ def slice_keepouts(block, settings):
 
 def slice_pins(block, settings):
     die = box_um(block, block.getDieArea())
-    macro_bottom = min([box_um(block, inst.getBBox())[1] for inst in block.getInsts()
-                        if inst.getMaster().isBlock()] or [die[3]])
+    pin_layers = set(settings.get("IO_PLACER_H", "M6").split())
     lowest = die[3]
     count = 0
     for bterm in block.getBTerms():
@@ -113,8 +112,9 @@ def slice_pins(block, settings):
                 x0, y0, x1, y1 = box_um(block, box)
                 if abs(x1 - die[2]) > 0.001:
                     yield f"{bterm.getName()} is not on the east edge"
-                if y1 > macro_bottom:
-                    yield f"{bterm.getName()} at {y0:.2f} um stands beside the SRAM row, outside the port corner"
+                layer = box.getTechLayer().getName()
+                if layer not in pin_layers:
+                    yield f"{bterm.getName()} has its pin on {layer}, not on {' or '.join(sorted(pin_layers))}"
                 lowest = min(lowest, y0 - die[1])
     if count == 0:
         yield "the layout has no signal ports"

@@ -59,6 +59,23 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the block's reset, asserted asynchronously and released through the two-stage synchronizer"
 
+# AXI fields that the block drives as constants: single-beat reads of 64
+# bytes, incrementing bursts, write ID 0, at most 16 beats a write burst, and
+# one status word a packet.
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_awid", "m_axi_awsize", "m_axi_awburst",
+         "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "m_axis_sts_tlast"]
+reason = "fixed by the interface: single-beat 64-byte reads, INCR bursts of at most 16 beats, write ID 0, one-word status packets"
+
+# Inputs that the protocol makes redundant: every write uses ID 0, every read
+# is one beat, and command bits 48 to 59 are ignored fields.
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "m_axi_rlast",
+         "s_axis_cmd_tdata[48]", "s_axis_cmd_tdata[49]", "s_axis_cmd_tdata[50]", "s_axis_cmd_tdata[51]", "s_axis_cmd_tdata[52]", "s_axis_cmd_tdata[53]", "s_axis_cmd_tdata[54]", "s_axis_cmd_tdata[55]", "s_axis_cmd_tdata[56]", "s_axis_cmd_tdata[57]", "s_axis_cmd_tdata[58]", "s_axis_cmd_tdata[59]"]
+reason = "write responses all carry ID 0, reads are single beats so rlast is always set, and command bits 48 to 59 belong to no field and are ignored"
+
 # Each read beat carries 32 samples in 16-bit containers, of which only the
 # ten sample bits are taken into the band register.
 [[allow]]
