@@ -9,8 +9,9 @@ EQ_JOB = python3 tools/eqcheck_job.py
 EQ_CONTROLS = --constant scan_en=0 --constant test_mode=0
 
 # LIBRARIES
+# RVT stands for the hold buffers that the top's repair may take from it.
 ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQ_LIBS = $(foreach vt,L SL,$(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz) \
+EQ_LIBS = $(foreach vt,L SL R,$(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz) \
   $(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_*.lib)) $(ASAP7_NLDM)/fakeram_256x128.lib
 
 # NETLIST FROM A DATABASE
