@@ -159,3 +159,41 @@ stuck at 1                                                    two against a writ
                                                               status checker's eight-cycle order
                                                               window accepts
 =========================================  =================  ==========================================
+
+Scan chains
+-----------
+
+``scripts/scan_chains.py`` traces every chain of a final netlist from its
+``scan_in`` port through the SI pins to its ``scan_out`` port, and fails on a
+broken or forked chain, a scan flop on no chain, an SE pin not reached from
+``scan_en``, or a chain that ends on a synchronizer's first stage. The shift
+testbench (``tests/scan``) then runs the netlist in the simulator with
+``test_mode`` and ``scan_en`` high, pushes a random stream through all chains
+for the longest chain plus 64 cycles, and checks each ``scan_out`` against its
+input after the traced length and polarity, and never unknown.
+
+=====  ======================  ==============================
+Level  Chains                  Lengths
+=====  ======================  ==============================
+slice  8                       1,990 and 1,991 (15,925 flops)
+top    8 own and 32 of the     1,493 to 1,494 own; the slice
+       slices                  chains pass through buffers
+=====  ======================  ==============================
+
+Both levels pass on their final layouts. ``tests/cases/scan_faults.py``
+shortens one slice chain by three flops and ties one SE pin low; the tracer
+fails on both and the shift fails on the shortened chain (``make
+scan-faults``). Not covered by a fault case: a chain ending on a
+synchronizer, and any fault at the top level.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` times the whole die from the final netlists and
+extracted parasitics of both levels' sign-off runs, with each slice
+instance's parasitics read under its path, in func and shift mode at SS and
+FF. A miss passes only where ``signoff/pending`` lists it under the check's
+own key, and a missing or partial parasitics file fails.
+``tests/cases/flat_timing_faults.py`` plants a heavy net, a short period,
+missing, swapped and cut parasitics, an unknown cell and an empty slice; each
+fails the check.
