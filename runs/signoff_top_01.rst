@@ -35,7 +35,8 @@ M6, and detailed routing cleared it.
 The structure check failed on the AXI fields that the interface fixes as
 constants and on inputs that no field reads. They are now listed under
 ``[[allow]]`` in ``signoff/zpad_top.toml`` with their reasons; the run of
-record was made before the listing.
+record was made before the listing, and ``--only structure`` on the same
+layout passes after it.
 
 ==============================  ================  ===========================
 Figure                          Value             Note

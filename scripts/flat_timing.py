@@ -11,6 +11,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "flat_timing.tcl"
 DESIGN = "zpad_top"
+# The sign-off command owns every pending key that starts with a design name,
+# so this check keys its rows by a name of its own.
+KEY = "zpad_flat"
 BLOCK = "zpad_slice"
 SLICES = 4
 CORNERS = {"slow": "SS", "fast": "FF"}
@@ -79,9 +82,9 @@ def pending_rows(path):
             continue
         key, *rest = line.split(None, 1)
         reason = rest[0] if rest else ""
-        if not key.startswith(f"{DESIGN}:flat:"):
+        if not key.startswith(f"{KEY}:"):
             continue
-        shape = re.fullmatch(rf"{DESIGN}:flat:({'|'.join(CHECKS)})/({'|'.join(MODES)})/({'|'.join(CORNERS)})", key)
+        shape = re.fullmatch(rf"{KEY}:({'|'.join(CHECKS)})/({'|'.join(MODES)})/({'|'.join(CORNERS)})", key)
         if not shape:
             raise Failure(f"{path}:{number}: {key} names no flat timing check (CHECK/MODE/CORNER)")
         if not reason.strip():
@@ -236,7 +239,7 @@ def main():
     verdicts = []
     for check in CHECKS:
         figures = result[check]
-        key = f"{DESIGN}:flat:{check}/{args.mode}/{args.corner}"
+        key = f"{KEY}:{check}/{args.mode}/{args.corner}"
         missed = figures["wns_ps"] < 0
         if missed and key in rows:
             verdict, note = "OPEN", f" [open: {rows[key]}]"

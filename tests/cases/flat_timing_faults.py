@@ -108,7 +108,7 @@ def main():
         print(f"MISSED base: setup already misses by {-summary['setup']['wns_ps']:.1f} ps, so no fault can show")
         print("0 passed, 1 failed")
         return 1
-    key = f"zpad_top:flat:{{}}/{args.mode}/{args.corner}"
+    key = f"zpad_flat:{{}}/{args.mode}/{args.corner}"
     if summary["hold"]["wns_ps"] < 0:
         pending.write_text(f"{key.format('hold')}  the unchanged inputs miss hold; the faults are judged on setup\n")
 
