@@ -4,7 +4,7 @@ Top, whole sign-off run 01
 ``signoff run signoff/zpad_top.toml -j 4 --record`` on the top of commit
 8a5daa1's tree (``make synth-top floorplan-top place-top power-sources-top
 cts-top grt-top route-top final-top``, 12 threads), on the slice of
-``runs/signoff_slice_01.rst``.
+``runs/signoff_slice_01.rst``, 86 minutes.
 
 Before this layout the top was routed twice. Both times the router stopped
 with 183 to 496 markers, all at the slices' pin edges: first with 925 slice
@@ -31,6 +31,10 @@ M6, and detailed routing cleared it.
     FAIL  structure    5 of 7 items passed, 31 s
     PASS  gatesim      24 of 24 items passed, 1619 s
     PASS  mutants      2 of 2 items passed, 3119 s
+    PASS  drc          3 of 3 items passed, 5075 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail zpad_slice: build/signoff/zpad_slice/report.json says FAIL
+    SIGNOFF FAIL zpad_top (not signed off): 23 passed; failed: structure, ir, slack, clocks, electrical, levels
 
 The structure check failed on the AXI fields that the interface fixes as
 constants and on inputs that no field reads. They are now listed under
@@ -46,8 +50,11 @@ Hold, worst (FF)                -4.3 ps           four command inputs
 Static drop, VDD / VSS          3.76% / 3.29%     limit 2.0% each, hot spot
                                                   over u_slice1
 Clock-pin slew (TT)             69.2 ps           seven pins over 60 ps
-Router markers                  0
+Router markers, DRC             0, pass          DRC took 85 minutes
 LVS, gate simulation, mutants   pass
+Power, virus run (TT)           346.7 mW          with each slice at 76.8 mW,
+                                                  an estimate (typical SRAM
+                                                  views)
 Utilization, SLVT share         87.9%, 24.2%      ``make measure-final``
 ==============================  ================  ===========================
 
