@@ -1,3 +1,5 @@
+source $::env(FLOW_ROOT)/flow/common/cut_resistance.tcl
+
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder gives macros a tree of their own and clocks them well
 # before the registers. The SRAMs' clock pins leave the clock net here, and

@@ -1,5 +1,5 @@
 # PORT BUFFERS
-# Every input port that switches must meet a buffer first. The placement's
+# Every port that switches must meet a buffer first. The placement's
 # timing repair rebuilds logic at the ports and can take the buffer away, so
 # a missing one is put back here, and every input port's net and buffer are
 # kept from repair.
@@ -32,10 +32,22 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
+  # Outputs that leave a register or a buffer are kept as they are. One that
+  # leaves a gate (a valid qualified by port_enable) gets a buffer of its own.
   foreach iterm $iterms {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      $driver setDoNotTouch 1
       incr kept
+    } elseif {![[$driver getMaster] isSequential] && ![string match TIE* $master]} {
+      set base [string map {[ _ ] {}} [$bterm getName]]
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+        -buffer_name port_buffer_$base -net_name port_net_$base]
+      [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+      $net setDoNotTouch 1
+      incr added
     }
   }
 }

@@ -15,7 +15,11 @@ read_liberty $lib_dir/fakeram_256x128.lib
 # DESIGN
 read_db $::env(ODB_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The timer reads the extracted wires from a written SPEF.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $views_dir
+write_spef $views_dir/zpad_slice_$view.spef
+read_spef $views_dir/zpad_slice_$view.spef
 
 # The port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
@@ -23,7 +27,6 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # TIMING VIEW
-file mkdir $views_dir
 write_timing_model -library_name zpad_slice_$view -cell_name zpad_slice $views_dir/zpad_slice_$view.lib
 
 # ABSTRACT

@@ -67,6 +67,7 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS                   = 8
 # Port registers sit at their pins, and a port buffer would have no row to go
 # to while the regions hold, so the port buffers come once they are released.
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/global_place_post.tcl
