@@ -49,7 +49,7 @@ $(SLICE_RESULTS)/3_place.def: $(SLICE_RESULTS)/2_floorplan.def $(call stamped,fl
 
 # Each stage after placement keeps its database and a DEF of it, and is redone
 # only when its own inputs change.
-$(SLICE_RESULTS)/4_cts.def: $(SLICE_RESULTS)/3_place.def $(call stamped,flow/common/cts_pre.tcl \
+$(SLICE_RESULTS)/4_cts.def: $(SLICE_RESULTS)/3_place.def $(call stamped,flow/common/cts_pre.tcl flow/common/cut_resistance.tcl flow/common/scan_reorder.tcl \
   flow/common/cts_post.tcl flow/common/sram_clock.tcl flow/common/cts_repair.tcl flow/common/sdc_again.tcl)
 	rm -f $(SLICE_RESULTS)/4_* $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
 	$(SLICE_ORFS) -o $(CURDIR)/$(SLICE_RESULTS)/3_place.odb -o $(CURDIR)/$(SLICE_RESULTS)/3_place.sdc cts
