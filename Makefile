@@ -230,3 +230,37 @@ test:
 	echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the routed ECO stage included, the
+# sign-off command on the slice and then on the top (whose levels check reads
+# the slice's verdict), and the project's own checks on the same layouts:
+# flat timing in both modes at both corners, the scan shift of every chain,
+# the four-state run, the floorplan, utilization, channel and SLVT figures.
+SIGNOFF_STEPS := final-slice views-slice signoff-slice \
+                 synth-top floorplan-top place-top cts-top grt-top route-top final-top signoff-top \
+                 flat-timing scan-slice scan-top xcheck check-floorplan-slice check-floorplan-top measure-final
+
+.PHONY: signoff signoff-slice signoff-top
+
+# Only a verdict of PASS passes the step; OPEN (every miss pending) fails it.
+signoff-slice: views-slice
+	mkdir -p build/signoff
+	signoff run signoff/zpad_slice.toml -j $(SIGNOFF_JOBS) --record | tee build/signoff/zpad_slice.log
+	grep -q '^SIGNOFF PASS' build/signoff/zpad_slice.log
+
+signoff-top:
+	mkdir -p build/signoff
+	signoff run signoff/zpad_top.toml -j $(SIGNOFF_JOBS) --record | tee build/signoff/zpad_top.log
+	grep -q '^SIGNOFF PASS' build/signoff/zpad_top.log
+
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
