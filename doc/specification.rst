@@ -203,7 +203,8 @@ set the floor. The transaction-level model (``model/zpad_throughput.py``)
 follows the design cycle by cycle at the level of tiles, requests and beats:
 dispatch in write order with runs of up to four tiles, the 32-tile combiner
 ring, two-entry tile queues, the walker's footprints, 32 cache slots per slice
-with pins and the union refetch, the memory model, the 6-cycle fill path, the
+with pins and the union refetch, the 8 cycles from a read's grant to its
+transfer on the AR channel, the memory model, the 6-cycle fill path, the
 barrier and the bank stalls.
 
 The model gives these figures (``python3 model/zpad_throughput.py --size
@@ -215,19 +216,19 @@ is the cycles a tile waits at the barrier.
 Band                 128:     128:     128:     full:    full:    full:
                      beats    stall    wait     beats    stall    wait
 ===================  =======  =======  =======  =======  =======  =======
-luma top, bottom     18.0     11.2     16.6     26.9     15.9     30.8
-luma side            23.1     11.4     25.1     23.7     15.5     26.1
-luma corner          19.2     12.1     20.6     35.4     23.2     44.1
-chroma top, bottom   17.3     12.9     13.5     26.8     15.7     31.9
-chroma side          19.6     13.1     16.1     32.7     22.5     39.5
-chroma corner        18.0     18.9     13.4     34.3     24.9     39.3
+luma top, bottom     18.0     5.1      28.9     26.9     6.7      45.2
+luma side            23.9     5.8      35.8     23.5     6.9      39.2
+luma corner          19.4     5.4      31.4     35.2     10.0     60.3
+chroma top, bottom   17.3     7.8      19.7     26.8     7.0      45.8
+chroma side          19.2     7.4      25.9     32.5     9.9      56.7
+chroma corner        18.2     11.2     20.0     34.5     10.2     57.9
 ===================  =======  =======  =======  =======  =======  =======
 
-The workload takes 29,188 cycles (seeds 1 to 5 give 28,967 to 29,471), 79%
-of its limit. The full size takes 1,630,128 cycles, 85% of its limit, with the
-read channel busy in 62% of the cycles. The barrier costs more than the bank
-stalls, because one tile of prefetch covers only part of the 40 to 120 cycles
-of read latency.
+The workload takes 29,991 cycles (seeds 1 to 5 give 29,926 to 30,194), 81%
+of its limit. The full size takes 1,674,429 cycles, 88% of its limit, with the
+read channel busy in 60% of the cycles. The barrier costs more than the bank
+stalls, because one tile of prefetch covers only part of a read's latency,
+48 to 128 cycles from its grant.
 
 The design parameters were set from the same model. Each row changes one
 parameter from the built design.
@@ -235,13 +236,13 @@ parameter from the built design.
 ============================================  ==========  ============
 Change                                        128x128     full size
 ============================================  ==========  ============
-built design                                  29,188      1,630,128
-runs of one tile                              30,747      1,791,162
-runs of two tiles                             30,163      1,661,291
-ring of 16 tiles                              35,035      1,901,493
-every fetch reads all three beat columns      37,058      1,984,515
-next run only when the slice's run is done    39,081      1,917,556
-a busy group waits for release to widen       31,290      1,815,450
+built design                                  29,991      1,674,429
+runs of one tile                              31,742      1,835,664
+runs of two tiles                             30,613      1,713,110
+ring of 16 tiles                              35,874      1,954,830
+every fetch reads all three beat columns      37,466      2,026,073
+next run only when the slice's run is done    40,173      1,970,538
+a busy group waits for release to widen       32,167      1,857,853
 ============================================  ==========  ============
 
 So the design reads only the beat columns that a footprint covers, hands a
@@ -270,14 +271,28 @@ Budgets count from the mean clock arrival at the registers. Every input is
 driven by a BUFx4_ASAP7_75t_R and every output drives 4 fF.
 
 A frame-port output has 673.4 - 438 - 20 = 215 ps from the clock pin, which
-must hold the clock insertion, the output register's clock-to-output, the
-reset gate and the wire to the pin. The frame-port registers therefore sit in
-the north band next to their pins, the AR, AW and W channels have a register
-stage between the hub and the band, and the frame port's reset synchronizer
-sits with them. Every bit of ``m_axi_wstrb`` has its own output register. An
-early clock branch for these registers can give them little, since sign-off
-holds every register on a port path within 5% of the period (33.7 ps) of the
-mean arrival, and none is built.
+must hold the clock insertion, the register's clock-to-output, the entry
+select or the reset gate, and the wire to the pin. The frame-port registers
+therefore sit in the north band next to their pins, the AR, AW and W channels
+have a register stage between the hub and the band, and the frame port's
+reset synchronizer sits with them. An early clock branch for these registers
+can give them little, since sign-off holds every register on a port path
+within 5% of the period (33.7 ps) of the mean arrival, and none is built.
+
+A frame-port ready input leaves the same 215 ps to its registers, too little
+to fan out to a channel's data. Each AR, AW and W channel therefore ends in a
+two-entry output stage:
+
+- The port shows one entry, picked by a select register. A transfer toggles
+  the select, so the stage passes one beat a cycle while the ready is held
+  at 1.
+- The ready drives only the select, the stage's two valid flags and the
+  registers that count transfers, never a data register.
+- An entry is loaded from registered state alone. The hidden entry is loaded
+  while the shown one is full, and the shown entry while its valid is 0.
+- The select is copied once for every 32 port bits, so that no copy drives
+  more than 32 entry selects. Every bit of ``m_axi_wstrb`` has its own
+  register in each entry.
 
 No input port and no late logic may reach a clock gate's enable. The gate's
 own clock arrives ahead of its registers by the depth of the tree below it,

@@ -25,6 +25,7 @@ class Design:
     lane_depth: int = 6           # P1 to T, from the barrier to the first bank read
     output_depth: int = 7         # R to the combiner, through H, V and the row ports
     request_latency: int = 2      # rreq register and arbiter
+    address_latency: int = 8      # grant to AR transfer, through the address pipe and AR channel
     dispatch_latency: int = 2
     latency_min: int = 40
     latency_max: int = 120
@@ -269,8 +270,8 @@ def simulate(config, design, seed=1, prepared=None, limit=None):
             requests = slices[sid].requests
             if requests and requests[0][0] <= t:
                 _, bank, words = requests.popleft()
-                memory[sid].append((t + rng.randint(design.latency_min, design.latency_max),
-                                    bank, words))
+                due = t + design.address_latency + rng.randint(design.latency_min, design.latency_max)
+                memory[sid].append((due, bank, words))
                 arbiter = (sid + 1) % design.slices
                 break
 

@@ -1,4 +1,4 @@
-// Frame-port output channel with a wire stage, a band buffer and an output register, fed by credits.
+// Frame-port output channel with a wire stage, a band buffer and a two-entry output stage, fed by credits.
 module zpad_port_channel #(
   parameter int WIDTH     = 42,
   parameter int DEPTH     = 7,
@@ -144,50 +144,83 @@ module zpad_port_channel #(
     assign buffer[i] = '0;
   end
 
-  // OUTPUT REGISTER
-  // The wire stage is always written into the buffer, and an empty buffer is bypassed
-  // by the output mux only. The raw ready thus steers the output mux and the read
-  // pointer, never a buffer entry. Everything but the ready comes from registers, so
-  // the ready enters only the last gate in front of each register.
-  logic             output_valid;
-  logic [WIDTH-1:0] output_data;
-  (* keep *) logic [WIDTH-1:0] head_data;   // kept, so that the ready is not merged into the buffer's read mux
+  // OUTPUT STAGE
+  // Two entries, one shown at the port and one spare, with a registered select. The
+  // raw ready reaches only the select, the two valid flags and the returns, and an
+  // entry is loaded from registered state alone. The spare is loaded while the shown
+  // entry is full, and the shown entry while it is empty, since the port then does
+  // not offer it.
+  logic             output_valid;    // the shown entry holds an item
+  logic             spare_valid;     // the other entry holds the next item
+  logic             shown;
+  logic [WIDTH-1:0] entry [2];
+  logic [WIDTH-1:0] head_data;
   logic             head_valid;
   logic             head_mark;
   logic             head_loadable;
-  logic             load_when_empty;
-  logic             load_when_taken;
+  logic             load_target;
   logic             transfer;
 
-  assign head_valid      = ~buffer_empty | wire_valid;
-  assign head_data       = buffer_empty ? wire_data : buffer[read_ptr];
-  assign head_mark       = USE_MARK & head_data[0];
-  assign head_loadable   = head_valid & (~head_mark | gate_open);
-  assign load_when_empty = ~output_valid & head_loadable;
-  assign load_when_taken = output_valid & head_loadable;
+  assign head_valid    = ~buffer_empty | wire_valid;
+  assign head_data     = buffer_empty ? wire_data : buffer[read_ptr];
+  assign head_mark     = USE_MARK & head_data[0];
+  assign head_loadable = head_valid & (~head_mark | gate_open);
+  assign load_output   = head_loadable & ~(output_valid & spare_valid);
+  assign load_target   = output_valid ? ~shown : shown;
+  assign marked_load   = load_output & head_mark;
 
   // The port-level valid gates the transfer only at the port itself. Inside, the reset
   // that follows two cycles later clears whatever a cycle with the port held low did.
-  assign transfer    = output_valid & out_ready;
-  assign load_output = load_when_empty | (out_ready & load_when_taken);
-  assign marked_load = load_output & head_mark;
+  assign transfer = output_valid & out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
+      spare_valid  <= 1'b0;
+      shown        <= 1'b0;
     end else begin
-      output_valid <= load_output | (output_valid & ~out_ready);
+      output_valid <= load_output | (transfer ? spare_valid : output_valid);
+      spare_valid  <= ~transfer & (spare_valid | (load_output & output_valid));
+      shown        <= shown ^ transfer;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_output) begin
-      output_data <= head_data;
+  for (genvar i = 0; i < 2; i++) begin : g_output_entry
+    logic load;
+
+    assign load = load_output & (load_target == i[0]);
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        entry[i] <= head_data;
+      end
     end
+  end
+
+  // PORT SELECT
+  // The select is copied once for each 32 bits of the port, since one register at
+  // the band cannot drive the whole width within the port budget. The copies are
+  // kept apart from each other and from the control select.
+  localparam int GROUPS = (WIDTH + 31) / 32;
+
+  (* keep *) logic [GROUPS-1:0] shown_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shown_copy <= '0;
+    end else begin
+      shown_copy <= shown_copy ^ {GROUPS{transfer}};
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_port_group
+    localparam int LOW  = 32 * g;
+    localparam int BITS = (WIDTH - LOW < 32) ? WIDTH - LOW : 32;
+
+    assign out_data[LOW +: BITS] = shown_copy[g] ? entry[1][LOW +: BITS] : entry[0][LOW +: BITS];
   end
 
   assign out_valid = output_valid & port_enable;
-  assign out_data  = output_data;
 
   // RETURNS
   always_ff @(posedge clk) begin
@@ -202,12 +235,20 @@ module zpad_port_channel #(
 
   always_ff @(posedge clk) begin
     if (transfer) begin
-      accepted_tag <= output_data[TAG_WIDTH-1:0];
+      accepted_tag <= out_data[TAG_WIDTH-1:0];
     end
   end
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) !(credit_take && (credits == '0)));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) !(wire_valid && !load_output && (buffer_count == (PTR_WIDTH+1)'(DEPTH))));
+
+  // The spare is filled only behind a full shown entry, and every copy follows the select.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) !(spare_valid && !output_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) shown_copy == {GROUPS{shown}});
+
+  // An offered item stays offered and unchanged until the port takes it.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) (out_valid && !out_ready) |=> out_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) (out_valid && !out_ready) |=> $stable(out_data));
 
 endmodule

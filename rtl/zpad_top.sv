@@ -260,9 +260,11 @@ module zpad_top (
     .ar_data          (ar_push_data)
   );
 
+  // Nine credits cover the loop from the grant through the address pipe to the
+  // output stage and back, so that a read can leave in every cycle.
   zpad_port_channel #(
     .WIDTH      (42),
-    .DEPTH      (8),
+    .DEPTH      (9),
     .TAG_WIDTH  (1),
     .USE_MARK   (1'b0),
     .CLOCK_GATE (1'b0)

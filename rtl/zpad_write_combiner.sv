@@ -679,9 +679,9 @@ module zpad_write_combiner (
   // wlast is qualified by wvalid, so that it is known whenever the block is out of reset.
   assign m_axi_wlast = w_out[5] & m_axi_wvalid;
 
-  // A first data beat enters the output register only after its address was accepted.
-  // Both ready inputs arrive late, so they only select between counts prepared
-  // from the register, which are kept apart from the select.
+  // A first data beat enters the output stage only after its address was accepted.
+  // The AW ready arrives late, so it only selects between counts prepared from the
+  // register, which are kept apart from the select.
   logic aw_transfer;
   (* keep *) logic [3:0] aw_ahead_up;
   (* keep *) logic [3:0] aw_ahead_down;
