@@ -166,6 +166,31 @@ $(MODEL_BUILD)/murphi/%.pass: model/murphi/%.m
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
+# STATIC DROP PATHS
+# The worst and a typical pin of each rail of a drop analysis, with the drop
+# along the path that feeds each. IR_RUN is a sign-off run's folder, with
+# ir/, layout/final.def and power/instances.tsv.
+IR_RUN ?=
+IR_SUPPLY ?= 0.7
+IR_SOURCES ?= signoff/zpad_slice_sources.toml
+IR_PATH_OUT ?= build/ir_path
+IR_PATH_OPTIONS ?=
+
+.PHONY: ir-path ir-path-test
+
+ir-path:
+	@test -n "$(IR_RUN)" || { echo "give IR_RUN, the folder of a sign-off run"; exit 1; }
+	mkdir -p $(IR_PATH_OUT)
+	for net in VDD VSS; do \
+	  python3 scripts/ir_path.py $(IR_RUN)/ir/$$net.voltage.csv $(IR_RUN)/ir/$$net.current.csv \
+	    $(IR_RUN)/layout/final.def --supply $(IR_SUPPLY) --sources $(IR_SOURCES) \
+	    --instances $(IR_RUN)/power/instances.tsv --json $(IR_PATH_OUT)/$$net.json $(IR_PATH_OPTIONS) \
+	    > $(IR_PATH_OUT)/$$net.txt; status=$$?; cat $(IR_PATH_OUT)/$$net.txt; test $$status -eq 0 || exit 1; \
+	done
+
+ir-path-test:
+	python3 -m pytest -q -p no:cacheprovider tests/ir_path
+
 # UNIT BENCHES
 DATAPATH_UNITS := coefficient_table tap_fold align filter reciprocal projection
 datapath_rtl = $(if $(filter tap_fold,$1),rtl/zpad_tap_fold.sv rtl/zpad_coefficient_table.sv,$(if $(filter projection,$1),rtl/zpad_projection.sv rtl/zpad_reciprocal.sv,rtl/zpad_$1.sv))
@@ -212,7 +237,7 @@ early-top:
 
 # TEST
 # Every step runs even when an earlier one fails, and the count closes the run.
-TEST_STEPS := model-test unit-datapath slice-unit unit-top bench-slice bench-top \
+TEST_STEPS := model-test ir-path-test unit-datapath slice-unit unit-top bench-slice bench-top \
               place-slice check-floorplan-slice check-floorplan-faults early-slice final-slice \
               views-slice equiv-slice synth-top floorplan-top place-top check-floorplan-top measure-top \
               early-top cts-top grt-top route-top final-top equiv-top measure-final \
