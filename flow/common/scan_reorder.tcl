@@ -62,7 +62,10 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set flop $next
   }
 
-  # The chain's tail is the port, or the first of the buffers in front of it.
+  # The chain's tail is the port, or the repeater nearest it whose input net
+  # feeds other loads too. The repeaters between it and the port serve the
+  # chain alone, while those further up also drive functional loads and must
+  # stay where they are.
   set tail_net [[$flop findITerm QN] getNet]
   set tail [$block findBTerm "scan_out\[$chain\]"]
   set net [$tail getNet]
@@ -78,6 +81,12 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
     set tail [$driver findITerm A]
     set net [$tail getNet]
+    if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]]} {
+      break
+    }
+  }
+  if {$net ne $tail_net && [scan_next_flop $net] ne ""} {
+    utl::error FLW 944 "scan chain $chain: scan_out\[$chain\] is reached through a net with other chain loads"
   }
 
   # ORDER

@@ -97,6 +97,10 @@ export HOLD_SLACK_MARGIN      = 4
 export FLOW_HOLD_MARGIN       = 4
 export SETUP_SLACK_MARGIN     = 0
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/common/sdc_again.tcl
+# The repair after global routing buffered 15,700 nets at once and left the
+# route with an overflow of 124,000. The routed ECO mends timing instead, on
+# extracted wires; without that repair the top routed with no marker.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 # The slices' layout comes from their own GDS. The kit's SRAM model has none,

@@ -31,8 +31,28 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells zpad_slice -halo {3.0 1.0 3.0 1.0}
-connect_m6_to_m7 slice
+# The slices' signals end at M6, so M7 over them is a dense mesh: 0.544 um
+# straps at 2.176 um, a quarter of the layer for each rail, joined to every
+# M6 supply pin of the slice and every M8 strap. The top's signals that cross
+# the slices keep the other half of the layer.
+# The drop analysis takes a slice's current in at the middle of each M6 pin,
+# so a strap of each rail runs 0.544 um to either side of each slice's
+# middle. The stripes came out 0.536 um west of where this offset alone puts
+# them in a first build of the grid, so that is added.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "zpad_slice"} continue
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set left [expr {[$box xMin] / double([$block getDbUnitsPerMicron]) - 3.0}]
+  set first [expr {$middle - 0.816 - $left + 0.536}]
+  set offset [expr {$first - floor($first / 2.176) * 2.176}]
+  define_pdn_grid -name $name -voltage_domains CORE -macro -instances $name -halo {3.0 1.0 3.0 1.0}
+  add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.544 -pitch 2.176 -offset $offset
+  connect_m6_to_m7 $name
+  add_pdn_connect -grid $name -layers {M7 M8} -cut_pitch 0.078
+}
 
 # COMBINER SRAMS
 # The SRAMs' M4 rails are joined by M5 straps across each macro.
