@@ -237,7 +237,7 @@ early-top:
 
 # TEST
 # Every step runs even when an earlier one fails, and the count closes the run.
-TEST_STEPS := model-test ir-path-test unit-datapath slice-unit unit-top bench-slice bench-top \
+TEST_STEPS := model-test ir-path-test unit-datapath slice-unit unit-top bench-slice bench-top bench-sim-faults \
               place-slice check-floorplan-slice check-floorplan-faults early-slice final-slice \
               views-slice equiv-slice synth-top floorplan-top place-top check-floorplan-top measure-top \
               early-top cts-top grt-top route-top final-top equiv-top measure-final \

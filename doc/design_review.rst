@@ -61,7 +61,7 @@ Ordinary operation
      - medium
      - The virus is the highest activity that the function reaches, and its
        rates are printed.
-     - ``test=virus`` (R, W and bank write rates)
+     - ``test=virus``, whose rates are checked against bounds
    * - O7
      - One lane per slice cannot meet the locked throughput.
      - medium

@@ -374,6 +374,106 @@ X/1.25% at the virus power. The 3% per rail at 1.25 times is 2.4% at the virus
 power, shared as 2.0% for the top (bumps to slice pins and top cells) and 0.4%
 for the slice (its pins to its cells).
 
+Power virus
+-----------
+
+The power and drop checks of both levels take their activity from the
+``virus`` run of the top-level testbench, which drives the highest activity
+that the function reaches. It pads faces of N 160 and G 32, 221,184 guard
+samples in 864 tiles, with random full-swing samples. Every top and bottom
+edge meets its neighbor's right edge, reversed, and every side edge meets its
+neighbor's bottom edge. Each step along a tile row then moves the source window
+along the neighbor's lines, and a lane reads a new word in one bank at nearly
+every sample. The memory answers each read in the next cycle and each write
+burst a cycle after its last beat, no channel is back-pressured, and
+configuration packets arrive through the whole pad command, alternating
+between two configurations that differ in most bits.
+
+The rates below are counted over the pad command, 36,971 cycles from its
+command beat to the last write response. Bank reads and clock gates are not
+visible at the ports, so the testbench derives them:
+
+- Bank reads are counted from the reference projection. A lane reads bank
+  ``k`` whenever the word that the bank must give changes from one of its
+  samples to the next, with ``x0`` at the multiple of 32 at or below the
+  tile's leftmost window start on that face, and the first sample of a tile
+  reads all four banks. The count leaves out the rereads after a refetch
+  rewrites a held word, and lies within 0.1% of the RTL's own count of this
+  run.
+- Bank writes are six a read beat, three words into bank ``k`` of each lane.
+  The testbench checks that no tile of the run reaches 54 samples past
+  ``x0``, where a fetch of the third beat column would write two words a beat.
+- Clock gates open are a lower bound over the 126 gates. Each read beat opens
+  five (broadcast register, tail register and three word writes), each bank
+  read one word gate, each tile row four (lane row buffer, slice skid entry,
+  combiner skid entry, combiner SRAM data), each tile one map gate, each write
+  beat three and each command beat one staging gate. The lanes' front and back
+  gates are open in every cycle without a stall and are counted once a sample
+  each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Rate, a cycle
+     - Reached
+     - Most the function allows
+     - Why no higher rate is reachable
+   * - Guard samples
+     - 5.98
+     - 8
+     - Each lane makes one sample a cycle. A fill write takes its bank in both
+       lanes and stalls a lane that needs that bank, about a fifth of each
+       lane's cycles here, and the first sample of a tile waits about 4% of the
+       cycles for its slot map. Fewer fills would stall less but lower R and
+       the bank writes.
+   * - R beats
+     - 0.570
+     - 0.76
+     - The shared channel carries at most one beat a cycle, but the tiles of
+       this run need 24.4 beats each (21,088 reads), which is 0.76 a cycle
+       when the lanes make 8 samples a cycle. R follows the sample rate.
+   * - W beats
+     - 0.218
+     - 0.29
+     - A write beat carries 27.4 guard samples on average (8,064 beats), so W
+       follows the lanes, although the combiner could write a beat a cycle.
+       G 32 gives the narrowest runs, one beat for 16 samples on the chroma
+       sides, while luma lines always fill 32.
+   * - Bank writes
+     - 3.42
+     - 4.58
+     - Six words a read beat at the read rate that the lanes allow. One beat a
+       cycle would give 6.
+   * - Bank reads
+     - 6.14
+     - 8.2
+     - The source window moves by less than one sample a step along a tile
+       row, so a sample reads a new word in one bank at most, apart from row
+       and tile starts and the face change in corner tiles (1.03 reads a
+       sample here). The 32 banks could give 32 reads a cycle, but a bank is
+       read only when its word changes, and never in a cycle in which it is
+       filled.
+   * - Clock gates open
+     - 24.0
+     - 32
+     - Most gates open only for an event, so their count follows the rates
+       above. At 8 samples a cycle every front and back gate is open.
+   * - Command beats
+     - 0.91
+     - 1
+     - During a pad command the parser holds ``s_axis_cmd_tready`` for a cycle
+       at the start of each packet, until it sees that the beat is not a pad
+       command.
+
+The run fails when a rate falls more than 5% below the figure reached, or
+when the pad command takes 50,000 cycles or more. Reads answered after two
+cycles instead of one give R 0.552 and 5.86 samples a cycle, so a change of
+one cycle in the read path moves the rates by up to 3%, and a tighter bound
+would fail on such a change rather than on a weaker virus. With reads
+answered after the workload's 40 to 120 cycles every rate falls below its
+bound.
+
 Test
 ----
 

@@ -78,17 +78,19 @@ protocol checks in every cycle, and a reference model in SystemVerilog of the
 projection, clamping, filter and write stream. Every written guard sample is
 compared with the reference, every strobe is checked against the face
 interior, and every burst against the 4 KB rule and the write order. Sign-off
-runs it in Verilator, and the figures below are from its bench step on the
-commit that adds this note (52 s for all twelve runs).
+runs it in Verilator, and the figures below are from its bench step (65 s for
+all twelve runs).
 
 ================  ===================================================  ======================
 Run               What it shows                                        Review items
 ================  ===================================================  ======================
 workload          the 128x128 workload, 31,586 cycles for 184,320      O1, O2, O5, O7
                   samples
-virus             the power virus, 30,031 cycles: R 0.474 and W        O6
-                  0.217 beats a cycle, 2.85 bank words written a
-                  cycle (the bank reads are not visible at the ports)
+virus             the power virus of the specification, 36,971         O6
+                  cycles: 5.98 samples, R 0.570 and W 0.218 beats,
+                  6.14 bank reads and 3.42 bank writes a cycle, at
+                  least 24.0 clock gates open, each checked against a
+                  bound 5% below
 reset             rst_n alone for 16 cycles in eight phases of         L5
                   traffic, outputs 0 in the cycle after it falls, a
                   command beat offered in the first cycle after it
@@ -101,7 +103,8 @@ axi_errors        read and write error responses reported, nothing
 backpressure      random back-pressure and gaps on every channel
 commands          malformed, early and repeated packets, a             L4
                   configuration during a pad command, status
-                  back-pressure
+                  back-pressure, and a completion behind held status
+                  followed by packets until the queue is full
 corners           corner tiles with several tables and N 64            O4
 clamp             guard memory holding markers before the pad          L1
 stale             planes and frames where stale cache data would       R1
@@ -111,7 +114,10 @@ tables            random legal tables, and each illegal kind dropped   O4
 ================  ===================================================  ======================
 
 A short four-state run of the same testbench (``make xcheck``) checks that no
-control output is unknown after reset.
+control output is unknown after reset. ``make bench-sim`` runs all twelve runs
+in the simulator, on the RTL or on a changed copy of it (``BENCH_RTL_DIR``).
+``make bench-sim-faults`` runs the virus with reads answered after 40 to 120
+cycles, and passes only when the virus fails its rate bounds.
 
 What the testbench does not show: the O2 read-ahead and the O3 bank stall
 are visible only inside a slice (an RTL assertion and the slice unit bench
@@ -134,8 +140,20 @@ others, two were shown to change no output by proofs run once on the RTL of
 that commit (SymbiYosys k-induction and a Yosys SAT check from any state).
 The proofs are not kept in the repository and were not run again. The
 sequencer mutant was shown equal at every output while its sample is valid;
-that the lane ignores an invalid sample rests on reading the RTL. The status
-mutant is a real survivor.
+that the lane ignores an invalid sample rests on reading the RTL.
+
+The status mutant changes only when a completion word leaves. With the stuck
+bit the reservation count reads 1 or 3, never 0, so a finished pad command
+stays out of the queue while three words wait in it, and after an odd number
+of packets since reset while any word waits, until the queue empties or the
+next packet closes. Its word can then leave one cycle later than on the RTL,
+and its order against every other word is the same. The ``commands`` run holds
+the status stream while its second pad command finishes and closes packets
+well after the completion until the queue is full, which checks the order far
+outside the status checker's eight-cycle window, but a copy of the RTL with
+this mutant passes every run in the simulator. Only a rule on when a waiting
+word is offered, for instance that waiting words leave back to back, would
+catch it, and the interface note gives none.
 
 =========================================  =================  ==========================================
 Mutant                                     Outcome            Cause
@@ -154,10 +172,10 @@ match inverted                             changes (proof)    ``side_row`` is fa
 ``zpad_lane_sequencer.sv:62``, a word      equal while        ``column`` is loaded with 0 by the take
 register's reset removed                   valid (proof, in   that raises ``sample_valid``
                                            part)
-``zpad_status.sv:66``, ``reserved[0]``     survives           a completion word can move by a cycle or
-stuck at 1                                                    two against a write response, which the
-                                                              status checker's eight-cycle order
-                                                              window accepts
+``zpad_status.sv:66``, ``reserved[0]``     survives (timing   a completion word that waits behind
+stuck at 1                                 only)              others leaves one cycle late, in the
+                                                              same order, and no rule of the
+                                                              interface note fixes that cycle
 =========================================  =================  ==========================================
 
 Scan chains

@@ -442,24 +442,135 @@ module zpad_tb;
     end
   endtask
 
-  // Random full-swing samples in every face with the workload's table. Reads return at the
-  // workload's shortest delay, so that R is limited by the block alone.
+  // POWER VIRUS
+  // Bounds of the virus rates, each 5% below what the RTL reaches. Reads answered one cycle
+  // later move these rates by up to 3%, so a tighter bound would fail on a pipeline change
+  // rather than on a weaker virus.
+  localparam int  VIRUS_CYCLE_LIMIT      = 50000;
+  localparam real VIRUS_MIN_SAMPLES      = 5.68;
+  localparam real VIRUS_MIN_R_BEATS      = 0.541;
+  localparam real VIRUS_MIN_W_BEATS      = 0.207;
+  localparam real VIRUS_MIN_BANK_READS   = 5.83;
+  localparam real VIRUS_MIN_BANK_WRITES  = 3.25;
+  localparam real VIRUS_MIN_GATES_OPEN   = 22.8;
+
+  // Luma N 160 and G 32. Every top and bottom edge meets its neighbor's right edge, reversed, and
+  // every side edge meets its neighbor's bottom edge, so each step along a tile row moves the
+  // source window by up to one line and the lane reads a new word in one bank at almost every
+  // sample.
+  function automatic config_t virus_config();
+    config_t c;
+    longint base [3];
+    c = workload_config();
+    base = '{64'h00_0000_0000, 64'h00_0010_0000, 64'h00_0020_0000};
+    set_layout(c, 160, 32, base);
+    for (int f = 0; f < 6; f++) begin
+      set_entry(c, f, 0, c.neighbor[4 * f], 1, 1'b1);
+      set_entry(c, f, 1, c.neighbor[4 * f + 1], 2, 1'b0);
+      set_entry(c, f, 2, c.neighbor[4 * f + 2], 1, 1'b1);
+      set_entry(c, f, 3, c.neighbor[4 * f + 3], 2, 1'b0);
+    end
+    return c;
+  endfunction
+
+  // A second legal configuration that differs from the first in most bits, so that the staging
+  // registers toggle with every packet
+  function automatic config_t virus_other_config();
+    config_t c;
+    longint base [3];
+    c = workload_config();
+    base = '{64'h7F_FFFF_0000, 64'h55_5555_5540, 64'h2A_AAAA_AA80};
+    set_layout(c, 1888, 96, base);
+    random_adjacency(c, 32'hA5A5);
+    return c;
+  endfunction
+
+  function automatic void virus_check(string what, real value, real bound);
+    if (value < bound) begin
+      fail($sformatf("virus %s %0.4f below its bound %0.4f", what, value, bound));
+    end
+  endfunction
+
+  // The highest activity that the function reaches: random full-swing samples, reads answered
+  // in the next cycle, no back-pressure anywhere, and configuration packets through the whole pad
+  // command. +read_delay_min and +read_delay_max give a weaker virus, which must fail.
   task automatic run_virus();
     config_t c;
-    real cycles;
-    c = workload_config();
-    memory.read_delay_min = 40;
-    memory.read_delay_max = 40;
-    full_pad(c, 2, 60000, "virus pad");
+    config_t other;
+    longint  commands_at_start;
+    longint  command_beats;
+    longint  bank_reads;
+    int      third_column_tiles;
+    int      packets;
+    real     cycles;
+    real     samples;
+    real     r_beats;
+    real     w_beats;
+    real     reads;
+    real     writes_to_banks;
+    real     gates_open;
+    c = virus_config();
+    other = virus_other_config();
+    memory.read_delay_min = 1;
+    memory.read_delay_max = 1;
+    memory.write_delay_min = 1;
+    memory.write_delay_max = 1;
+    void'($value$plusargs("read_delay_min=%d", memory.read_delay_min));
+    void'($value$plusargs("read_delay_max=%d", memory.read_delay_max));
+    send_config(c);
+    send_pad(2);
+
+    // Configuration stream
+    while (!writes.running) begin
+      @(posedge clk);
+    end
+    commands_at_start = command.accepted_count;
+    packets = 0;
+    while (writes.running) begin
+      if (command.beats.size() < 20) begin
+        send_config(packets % 2 == 0 ? other : c);
+        packets++;
+      end
+      @(posedge clk);
+    end
+    command_beats = command.accepted_count - commands_at_start;
     cycles = real'(writes.finished_cycle - writes.started_cycle);
+    wait_settled(60000, "virus pad");
+
+    // Rates
+    cache_traffic(c, bank_reads, third_column_tiles);
+    if (third_column_tiles != 0) begin
+      fail($sformatf("%0d virus tiles need a third beat column, so a beat is not six bank writes",
+                     third_column_tiles));
+    end
+    samples = real'(writes.samples) / cycles;
+    r_beats = real'(memory.read_beats - read_beats_at_start) / cycles;
+    w_beats = real'(memory.write_beats - write_beats_at_start) / cycles;
+    reads = real'(bank_reads) / cycles;
+    writes_to_banks = 6.0 * r_beats;
+
+    // Clock gates open, a lower bound: each lane's two pipeline gates once a sample, five fill
+    // gates a read beat (broadcast, tail, three words), one word gate a bank read, four row gates
+    // a tile row, one map gate a tile, three W gates a write beat and one a command beat.
+    gates_open = 2.0 * samples + 5.0 * r_beats + reads + samples / 4.0 + samples / 256.0
+               + 3.0 * w_beats + real'(command_beats) / cycles;
+
     figure("virus_cycles", cycles);
-    figure("virus_r_beats_per_cycle", real'(memory.read_beats - read_beats_at_start) / cycles);
-    figure("virus_w_beats_per_cycle", real'(memory.write_beats - write_beats_at_start) / cycles);
-    // Each R beat is written into bank k of both lanes as up to three words (two for a window's
-    // third column), so this bounds the cache SRAM write accesses. Bank reads are not visible
-    // at the ports and are not given here.
-    figure("virus_bank_writes_per_cycle",
-           6.0 * real'(memory.read_beats - read_beats_at_start) / cycles);
+    figure("virus_samples_per_cycle", samples);
+    figure("virus_r_beats_per_cycle", r_beats);
+    figure("virus_w_beats_per_cycle", w_beats);
+    figure("virus_bank_reads_per_cycle", reads);
+    figure("virus_bank_writes_per_cycle", writes_to_banks);
+    figure("virus_clock_gates_open", gates_open);
+    if (cycles >= real'(VIRUS_CYCLE_LIMIT)) begin
+      fail($sformatf("virus pad took %0.0f cycles, the limit is %0d", cycles, VIRUS_CYCLE_LIMIT));
+    end
+    virus_check("samples a cycle", samples, VIRUS_MIN_SAMPLES);
+    virus_check("R beats a cycle", r_beats, VIRUS_MIN_R_BEATS);
+    virus_check("W beats a cycle", w_beats, VIRUS_MIN_W_BEATS);
+    virus_check("bank reads a cycle", reads, VIRUS_MIN_BANK_READS);
+    virus_check("bank writes a cycle", writes_to_banks, VIRUS_MIN_BANK_WRITES);
+    virus_check("clock gates open", gates_open, VIRUS_MIN_GATES_OPEN);
   endtask
 
   typedef enum int {READ_ADDRESS, READ_BEAT, WRITE_ADDRESS, LAST_WRITE_BEAT, STATUS_WORD} probe_t;
@@ -691,6 +802,27 @@ module zpad_tb;
     last = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
     send_malformed(data, last, 1);
     send_pad(57);
+
+    // The second pad finishes while a word waits behind held status. Packets that close well
+    // after it must leave after its completion word, the queue fills, and the command input
+    // holds the last beat that would overfill it.
+    while (!(writes.running && writes.tag == 57)) begin
+      @(posedge clk);
+    end
+    status.hold = 1'b1;
+    send_malformed('{64'h7000_0000_0000_0000}, '{1'b1}, 3);
+    while (writes.running) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    for (int packet = 0; packet < 3; packet++) begin
+      send_malformed('{64'h7000_0000_0000_0000}, '{1'b1}, 3);
+    end
+    wait_cycles(200);
+    if (command.idle()) begin
+      fail("a packet was taken while the status queue was full");
+    end
+    status.hold = 1'b0;
     wait_settled(80000, "pads with a configuration change");
     if (writes.active.base[0] != b.base[0]) begin
       fail("the second pad did not use the configuration taken during the first");

@@ -99,7 +99,9 @@ package zpad_tb_frame;
     logic [511:0] data;
     if (beats.exists(address >> 6)) begin
       data = beats[address >> 6];
-      return int'(data[9'(8 * (address % 64)) +: 10]);
+      // The bit index is an int, since a 9-bit cast of the signed product stays signed and
+      // reads bytes 32 to 63 of the beat as out of range.
+      return int'(data[8 * int'(address % 64) +: 10]);
     end
     return int'(initial_sample(address) & 16'h03FF);
   endfunction

@@ -228,8 +228,9 @@ package zpad_tb_reference;
     return value;
   endfunction
 
-  // Guard sample at padded position (x, y), with the source read from the frame memory
-  function automatic int guard_sample(config_t c, int plane, int face, int x, int y);
+  // Source face and neighbor position in 1/16 sample of the guard sample at padded position (x, y)
+  function automatic void project(config_t c, int plane, int face, int x, int y, output int source_face,
+                                  output int x16, output int y16);
     int size;
     int guard;
     int fx;
@@ -246,15 +247,6 @@ package zpad_tb_reference;
     int l16;
     int s16;
     int t16;
-    int x16;
-    int y16;
-    int ix;
-    int iy;
-    int px;
-    int py;
-    longint row_sum;
-    longint total;
-    int source;
 
     size = plane_size(c, plane);
     guard = plane_guard(c, plane);
@@ -279,6 +271,7 @@ package zpad_tb_reference;
     l16 = int'((v * reciprocal + 4096) >>> 13);
 
     entry = 4 * face + side;
+    source_face = c.neighbor[entry];
     s16 = d16 - 8;
     t16 = (c.flip[entry] ? -l16 : l16) + 8 * size - 8;
     case (c.shared_edge[entry])
@@ -299,6 +292,26 @@ package zpad_tb_reference;
         y16 = t16;
       end
     endcase
+  endfunction
+
+  // Guard sample at padded position (x, y), with the source read from the frame memory
+  function automatic int guard_sample(config_t c, int plane, int face, int x, int y);
+    int size;
+    int guard;
+    int source_face;
+    int x16;
+    int y16;
+    int ix;
+    int iy;
+    int px;
+    int py;
+    longint row_sum;
+    longint total;
+    int source;
+
+    size = plane_size(c, plane);
+    guard = plane_guard(c, plane);
+    project(c, plane, face, x, y, source_face, x16, y16);
     ix = x16 >>> 4;
     iy = y16 >>> 4;
     px = x16 & 15;
@@ -308,7 +321,7 @@ package zpad_tb_reference;
     for (int r = 0; r < 4; r++) begin
       row_sum = 0;
       for (int k = 0; k < 4; k++) begin
-        source = read_sample(sample_address(c, plane, c.neighbor[entry],
+        source = read_sample(sample_address(c, plane, source_face,
                                             guard + clamp(ix - 1 + k, 0, size - 1),
                                             guard + clamp(iy - 1 + r, 0, size - 1)));
         row_sum += coefficient(px, k) * source;
@@ -316,6 +329,90 @@ package zpad_tb_reference;
       total += coefficient(py, r) * row_sum;
     end
     return clamp(int'((total + 2048) >>> 12), 0, 1023);
+  endfunction
+
+  // SOURCE CACHE TRAFFIC
+  // Bank reads that the lanes need for every guard tile of c, after the slice note's cache
+  // layout, with the walker's x0 at the multiple of 32 at or below the tile's leftmost window
+  // start on each face. A tile's first sample reads all four banks and rereads after a refetch
+  // are left out, so the count is close to the RTL's but not exact. Tiles with a window start 54
+  // or more past x0 need the third beat column and are counted apart.
+  function automatic void cache_traffic(config_t c, output longint bank_reads,
+                                        output int third_column_tiles);
+    int size;
+    int guard;
+    int tiles;
+    int band;
+    int inner;
+    int source_face [256];
+    int start_x [256];
+    int start_y [256];
+    int x16;
+    int y16;
+    int x0 [6];
+    int reach;
+    int sample;
+    int line;
+    longint word;
+    longint held [4];
+
+    bank_reads = 0;
+    third_column_tiles = 0;
+    for (int p = 0; p < 3; p++) begin
+      size = plane_size(c, p);
+      guard = plane_guard(c, p);
+      tiles = plane_width(c, p) / 16;
+      band = guard / 16;
+      inner = size / 16;
+      for (int f = 0; f < 6; f++) begin
+        for (int ty = 0; ty < tiles; ty++) begin
+          for (int tx = 0; tx < tiles; tx++) begin
+            if (tx >= band && tx < band + inner && ty >= band && ty < band + inner) begin
+              continue;
+            end
+
+            // Window starts of the tile and x0 of each source face
+            x0 = '{default: 1 << 20};
+            for (int s = 0; s < 256; s++) begin
+              project(c, p, f, 16 * tx + s % 16, 16 * ty + s / 16, source_face[s], x16, y16);
+              start_x[s] = guard + clamp((x16 >>> 4) - 1, 0, size - 4);
+              start_y[s] = guard + clamp((y16 >>> 4) - 1, 0, size - 4);
+              if (start_x[s] < x0[source_face[s]]) begin
+                x0[source_face[s]] = start_x[s];
+              end
+            end
+            foreach (x0[face]) begin
+              x0[face] = 32 * (x0[face] / 32);
+            end
+            reach = 0;
+            for (int s = 0; s < 256; s++) begin
+              if (start_x[s] - x0[source_face[s]] >= 54) begin
+                reach = 1;
+              end
+            end
+            third_column_tiles += reach;
+
+            // Words per bank along each lane's rows. One flat loop, so that the simulator's
+            // compiler does not unroll it.
+            for (int step = 0; step < 256; step++) begin
+              if (step % 128 == 0) begin
+                held = '{default: -1};
+              end
+              sample = 16 * (step / 128 + 2 * (step % 128 / 16)) + step % 16;
+              for (int bank = 0; bank < 4; bank++) begin
+                line = start_y[sample] + (bank - start_y[sample] % 4 + 4) % 4;
+                word = (longint'(source_face[sample]) * 4096 + line / 4) * 8
+                     + (start_x[sample] - x0[source_face[sample]]) / 9;
+                if (word != held[bank]) begin
+                  held[bank] = word;
+                  bank_reads++;
+                end
+              end
+            end
+          end
+        end
+      end
+    end
   endfunction
 
   // WRITE STREAM
