@@ -15,6 +15,36 @@ xcheck:
 	  || (tail -n 20 $(XCHECK_BUILD)/xcheck.log; exit 1)
 	grep -q '^BENCH PASS' $(XCHECK_BUILD)/xcheck.log
 
+# TOP-LEVEL TESTBENCH
+# The runs of the top-level testbench on the RTL in BENCH_RTL_DIR, which may be a
+# changed copy under build/ (a mutant made by hand, say). A run passes only with
+# BENCH PASS in its log, and every run is tried before the target fails.
+BENCH_RTL_DIR ?= rtl
+BENCH_RUNS    ?= workload virus reset random_start axi_errors backpressure commands corners clamp stale \
+                 slow_id tables
+BENCH_BUILD   ?= build/bench_sim/$(subst /,_,$(BENCH_RTL_DIR))
+BENCH_POPPY    = $(POPPY) sim --cache $(BENCH_BUILD)/cache --threads 2 --build-threads 4 --timescale 1ns/1ps \
+  --top zpad_tb --seed 1 $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(TOP_RTL)) $(XCHECK_MODELS) -f tb/zpad_tb.f
+
+.PHONY: bench-sim bench-sim-faults
+
+bench-sim:
+	mkdir -p $(BENCH_BUILD)
+	@failed=""; for run in $(BENCH_RUNS); do \
+	  $(BENCH_POPPY) +test=$$run +period_ns=0.6734 > $(BENCH_BUILD)/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(BENCH_BUILD)/$$run.log; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL"; grep -m 5 'BENCH FAIL' $(BENCH_BUILD)/$$run.log; failed="$$failed $$run"; fi; \
+	done; test -z "$$failed"
+
+# The virus must fail its rate bounds with reads answered after the workload's 40
+# to 120 cycles.
+bench-sim-faults:
+	mkdir -p $(BENCH_BUILD)
+	! $(BENCH_POPPY) +test=virus +read_delay_min=40 +read_delay_max=120 +period_ns=0.6734 \
+	  > $(BENCH_BUILD)/virus_slow_reads.log 2>&1
+	grep -E '^(FIGURE virus|BENCH FAIL)' $(BENCH_BUILD)/virus_slow_reads.log
+	grep -q '^BENCH FAIL .* virus .* below its bound' $(BENCH_BUILD)/virus_slow_reads.log
+
 # SCAN SHIFT SIMULATION
 # The netlists run with the kit's cell models as tests/scan/make_bench.py
 # rewrites them, and with the project's SRAM and clock gate models. The fault
