@@ -343,31 +343,40 @@ and a 20 um band around slices of this size.
 Power grid
 ----------
 
-Both levels have M1 rails and M2 followpins, M5 vertical straps (0.12 um at
-5.4 um) and M6 horizontal straps (0.288 um at 5.4 um). Over each of the
-slice's four pin channels the M5 straps are three times as dense (1.8 um),
-since the horizontal filters sit there. The SRAMs' M4 supply rails are joined
-by M5 straps across each macro. The slice's supply pins are its M6 straps. At the top, the M5 and M6 straps
-and the cell rows stop 3 um short of the slices' long sides, which leaves the
-router room to reach the M6 pins.
+Both levels have M1 rails and M2 followpins and M6 horizontal straps
+(0.288 um at 5.4 um). The slice's M5 vertical straps (0.12 um) run at 1.8 um,
+so that no cell lies more than 0.9 um along its rail from a via stack. At
+5.4 um the rail carried 77% of the slice's worst drop, where the SRAM grid's
+halo removed the strap beside an SRAM and left 9.8 um between stacks (see
+the run record Closure 01). The top's M5 straps stay at 5.4 um. The SRAMs'
+M4 supply rails are joined by M5 straps across each macro. The slice's
+supply pins are its M6 straps. At the top, the M5 and M6 straps and the cell
+rows stop 3 um short of the slices' long sides, which leaves the router room
+to reach the M6 pins.
 
 M6 tracks start at 12 nm at both levels, like M4's, in place of the kit's
 16 nm, because a slice mirrored about the x axis lands on the top's tracks on
 both layers only with equal offsets.
 
-The top adds M7 straps (0.544 um at 10.8 um) across the whole die, joined to
-every slice's M6 pins, and M8 and M9 as arrays of 2 um straps (the layers'
-widest) at a 6 um pitch for the two rails, so each rail covers a third of each
-layer. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, M7 to M8
-0.078 um and M8 to M9 0.114 um, to keep the cut spacing rules.
+The top adds M7 straps (0.544 um) joined to every slice's M6 pins and to M8:
+at 10.8 um over the spine, the band and the channels, and at 2.176 um over
+each slice, where the top routes few signals, with one strap of each rail
+0.544 um to either side of the slice's middle. The drop analysis at the top
+takes each slice's current in at the middle of each of its M6 pins, 3.5 mA a
+pin, so the distance from that point to the nearest M7 strap sets most of the
+slice's share of the top's drop. M8 and M9 are arrays of 2 um straps (the
+layers' widest) at a 6 um pitch for the two rails, so each rail covers a
+third of each layer. Vias between M6 and M7 use a cut pitch of 0.34 by
+0.08 um, M7 to M8 0.078 um and M8 to M9 0.114 um, to keep the cut spacing
+rules.
 
 Bumps alternate VDD and VSS on a 50 um checkerboard over the whole die, so each
 rail's bumps are 100 um apart along a row or a column. We assume a 16 um pad for
 each bump, and its source is its rail's M9 straps under that pad. The top's IR
 check is given these points, 256 for each rail over 55 bumps, never whole
 straps. The slice's IR check is fed at the locations of the top grid's M6 to M7
-vias over u_slice0, 576 for each rail, since in the chip the slice's M6 straps
-are fed only where M7 crosses them.
+vias over u_slice0, 2,856 for each rail, since in the chip the slice's M6
+straps are fed only where M7 crosses them.
 
 Static drop is linear in current, so X% at 1.25 times the virus power is
 X/1.25% at the virus power. The 3% per rail at 1.25 times is 2.4% at the virus
