@@ -17,12 +17,30 @@ FORCE:
 .SECONDARY:
 .DEFAULT_GOAL := test
 
+# FINAL LAYOUTS
+# The handoff and the virus activity read both levels' final layouts and the
+# slice's views from these paths, and never build them. SLICE_FINAL and
+# TOP_FINAL give a layout's path without its suffix, and each file can also
+# be named alone.
+SLICE_FINAL ?= $(SLICE_RESULTS)/6_final
+SLICE_FINAL_ODB ?= $(SLICE_FINAL).odb
+SLICE_FINAL_DEF ?= $(SLICE_FINAL).def
+SLICE_FINAL_GDS ?= $(SLICE_FINAL).gds
+SLICE_FINAL_NETLIST ?= $(SLICE_FINAL).v
+SLICE_FINAL_VIEWS ?= $(SLICE_VIEWS)
+TOP_FINAL ?= $(TOP_RESULTS)/6_final
+TOP_FINAL_ODB ?= $(TOP_FINAL).odb
+TOP_FINAL_DEF ?= $(TOP_FINAL).def
+TOP_FINAL_GDS ?= $(TOP_FINAL).gds
+TOP_FINAL_NETLIST ?= $(TOP_FINAL).v
+
 include tools/flow.mk
 -include tools/top.mk
 include tools/equivalence.mk
 -include tools/poppy.mk
 include tests/unit/slice/slice.mk
 -include tools/flat.mk
+-include tools/handoff.mk
 
 # SCAN CHAINS
 # The chains are traced in netlists written from the final layouts, and
