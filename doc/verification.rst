@@ -155,6 +155,10 @@ this mutant passes every run in the simulator. Only a rule on when a waiting
 word is offered, for instance that waiting words leave back to back, would
 catch it, and the interface note gives none.
 
+The slice's sign-off run of ``make signoff`` (run record Sign-off, slice 02)
+drew three more survivors from its own draw, which the table lists without
+analysis. Both levels' mutant checks pass their bars with them.
+
 =========================================  =================  ==========================================
 Mutant                                     Outcome            Cause
 =========================================  =================  ==========================================
@@ -176,6 +180,13 @@ register's reset removed                   valid (proof, in   that raises ``samp
 stuck at 1                                 only)              others leaves one cycle late, in the
                                                               same order, and no rule of the
                                                               interface note fixes that cycle
+``zpad_row_output.sv:58``, the skid        survives (slice    not analysed yet
+gate's reset stuck inactive                run, listed)
+``zpad_tile_walker.sv:169``, bit 9 of      survives (slice    not analysed yet
+``group_low`` stuck at 0                   run, listed)
+``zpad_tile_walker.sv:293``, the entry     survives (slice    not analysed yet
+append condition inverted                  run, control,
+                                           listed)
 =========================================  =================  ==========================================
 
 Scan chains
