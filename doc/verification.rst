@@ -155,7 +155,7 @@ this mutant passes every run in the simulator. Only a rule on when a waiting
 word is offered, for instance that waiting words leave back to back, would
 catch it, and the interface note gives none.
 
-The slice's sign-off run of ``make signoff`` (run record Sign-off, slice 02)
+The slice's sign-off run of ``make signoff`` (run record Slice, whole sign-off run 02)
 drew three more survivors from its own draw, which the table lists without
 analysis. Both levels' mutant checks pass their bars with them.
 

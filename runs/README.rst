@@ -18,11 +18,21 @@ slice_route_01    slice  routed   -5.1      -0.01     met       0         33,508
 signoff_slice_01  slice  routed   +4.8      0.00      +9.5      0         33,376      8a5daa1
 signoff_top_01    top    routed   -84.2     -28.82    -4.3      0         172,273     8a5daa1
 flat_01           both   routed   -117.5    -89.03    -40.9     n/a       n/a         8a5daa1
+closure_01 (B)    top    routed   -37.4     -0.64     +2.9      0         172,273     2b3920b
+                                  (own)               (flow)
+signoff_slice_02  slice  routed   +15.3     0.00      +8.4      0         33,376      0a9ba90
+signoff_top_02    top    routed   -27.0     -0.15     +1.8      0         172,273     0a9ba90
+flat_02           both   routed   -51.7     -1.92     +1.6      n/a       n/a         0a9ba90
 ================  =====  =======  ========  ========  ========  ========  ==========  =======
 
-The final slice ran with 12 threads and the final top with 12; CI runs both
+The runs of record (``signoff_*_02``) come from ``make signoff`` in a clean
+checkout, with 12 threads for the layouts; CI runs both
 with 8, so its figures can differ a little from these. ``signoff.csv`` holds
 the figures that the sign-off command compares its runs with (``--record``).
 
 Later RTL changes need a reason from a report, a review or a failing test,
-recorded here. None has been made since the RTL freeze at 8a5daa1.
+recorded here. One has been made since the RTL freeze at 8a5daa1: commit
+39df666 took the frame port's ready off the W channel's 582 output registers
+and split the address pipeline's adds over five stages, for the setup misses
+of ``signoff_top_01.rst`` (its causes section); the testbench, coverage,
+mutants and equivalence pass after it (``signoff_top_02.rst``).

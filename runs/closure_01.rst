@@ -1,8 +1,7 @@
 Closure 01: hold buffers, slice views, supply grids and the top's routing
-=======================================================================
+=========================================================================
 
-Working runs on commits 6a365bd to the commit that adds this note, 12 and 6
-threads, read at the tree, global route and detailed route stages and with
+Working runs between commits 6a365bd and 2b3920b, 12 and 6 threads, read at the tree, global route and detailed route stages and with
 partial sign-off runs (``--only power,ir`` into folders of their own). None of
 the figures below is from a whole sign-off run; those are in the records of
 ``make signoff``.
@@ -22,6 +21,11 @@ the same flops and ends. A first version moved the repeater nearest the chain's
 end even where it also drove functional loads, which the slice's equivalence
 check and the virus run on its netlist caught (``row_line[3]`` differed); the
 tail is now the repeater nearest the port whose input net feeds other loads.
+The top routed for the Top routing section below (run B) still had the first
+version: a trace of its netlist for the hand-off found
+``u_fill_broadcast.fill_data[11]`` loaded from ``band_data[278]``, and the
+virus run on that netlist failed. The runs of record use the corrected script,
+and both levels' gate simulation and equivalence pass there.
 
 =========================  =============  ============
 Figure                     Before         After
