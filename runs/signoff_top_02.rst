@@ -68,6 +68,23 @@ Causes of what remains:
   pins. The dense M7 over the slices took the drop there from 26.3 to
   15.9 mV; the rest has not been split by layer at those nodes.
 
+Drop paths
+----------
+
+``scripts/ir_path.py`` on this run's VDD files (``--macro u_slice``) rebuilds
+the grid's node drops within 0.34 mV (median) of the voltage file, looser
+than on the slice because of the M8 and M9 via arrays, so its split of the
+slices' current among pin nodes is uncertain. It finds each slice's largest
+node current at the middle of an M6 pin, as the analysis takes it in::
+
+    u_slice1: 2880 pin nodes, 1100 with current (M6 1100 nodes 119.453 mA)
+      largest 5.549 mA at M6 (130.383, 129.567), 5 % of the total; mean 0.1340 mA, max/mean 41.4
+
+The top's worst cell pin, ``sram_clock_buffer_3`` at (295.5, 0.8) um, reads
+9.6 mV, 35% of it on M2 rail, 27% on M8 and 18% in the stack from M5 to M2.
+The drop at the slices' injection nodes was not split by layer, since the
+script walks cell pins only.
+
 Flat timing 02
 --------------
 
