@@ -1432,6 +1432,18 @@ def analyse(args):
     macros = None
     if args.macro:
         macros = macro_entry(args.macro, pins, network, finder, layout, args.supply, power)
+        # The voltage file gives a macro's worst node at the macro's middle, so
+        # its path starts at the supply pin node that the grid drops most.
+        entries = [pin for pin, instance in enumerate(pins.instance) if is_macro(instance, args.macro, layout)]
+        worst_entry = min(entries, key=lambda pin: (-drops[pin], pins.instance[pin]))
+        nodes = set()
+        for layer, (x1, y1, x2, y2) in layout.macro_pin_boxes(pins.instance[worst_entry], pins.terminal[worst_entry]):
+            nodes.update(finder.within(layer, x1, y1, x2, y2))
+        if not nodes:
+            raise InputError("macro %s: no grid node on its supply pins" % pins.instance[worst_entry])
+        pins.nodes[worst_entry] = max(sorted(nodes), key=lambda node: network.drop[node])
+        reports.append(pin_path("Worst macro", worst_entry, pins, drops, network, technology, args.supply,
+                                tolerance))
 
     # report
     model = model_check(pins, drops, network, cells)

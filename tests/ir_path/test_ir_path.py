@@ -28,6 +28,13 @@ WORST = {
     "M1": (1, 10e-6 * M1_RAIL * 1e3),
 }
 TYPICAL = {level: WORST[level] for level in ("M3", "V2", "M2", "V1")}
+# u_blk takes its 5 uA at its pin's M2 node, 1 um along the rail from the V2
+# pair, on a segment that carries 10 uA.
+WORST_MACRO = {
+    "M3": WORST["M3"],
+    "V2": WORST["V2"],
+    "M2": (1, 10e-6 * M2_RAIL / 2 * 1e3),
+}
 
 
 def run(tmp_path, voltage="VDD.voltage.csv", current="VDD.current.csv", layout=CASE / "layout.def", extra=()):
@@ -52,10 +59,12 @@ def levels(pin):
 def test_paths_split_by_level(tmp_path):
     result, report = run(tmp_path, extra=MACRO)
     assert result.returncode == 0, result.stdout + result.stderr
-    worst, typical = report["pins"]
+    worst, typical, macro = report["pins"]
     assert worst["instance"] == "a"
     assert typical["instance"] == "b"
-    for pin, expected in ((worst, WORST), (typical, TYPICAL)):
+    assert macro["instance"] == "u_blk"
+    assert macro["node"] == {"layer": "M2", "x": 0.0, "y": 0.0}
+    for pin, expected in ((worst, WORST), (typical, TYPICAL), (macro, WORST_MACRO)):
         found = levels(pin)
         assert list(found) == list(expected)
         for level, (segments, drop) in expected.items():
