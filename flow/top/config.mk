@@ -76,6 +76,10 @@ export PORT_BUFFER_CELL              = BUFx4_ASAP7_75t_L
 export PORT_BUFFER_SKIP              = clk
 export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT               = 100
+# The placed design's estimates run short of the routed slews on the long
+# nets across the spine, and the routed repair could not mend a net that
+# ended 3% over, so the repair before routing keeps 15% in hand.
+export SLEW_MARGIN                   = 15
 export SKIP_REPORT_METRICS           = 1
 
 # CLOCK TREE
