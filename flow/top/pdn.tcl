@@ -31,14 +31,20 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-# The slices' signals end at M6, so M7 over them is a dense mesh: 0.544 um
-# straps at 2.176 um, a quarter of the layer for each rail, joined to every
-# M6 supply pin of the slice and every M8 strap. The top's signals that cross
-# the slices keep the other half of the layer.
+# The slices' signals end at M6, and the top routes almost nothing across
+# them, so M7 over each slice is a dense mesh: 0.544 um straps 0.096 um apart,
+# 42% of the layer for each rail, joined to every M6 supply pin of the slice
+# and every M8 strap.
 # The drop analysis takes a slice's current in at the middle of each M6 pin,
-# so a strap of each rail runs 0.544 um to either side of each slice's
-# middle. The stripes came out 0.536 um west of where this offset alone puts
-# them in a first build of the grid, so that is added.
+# so the two rails' straps meet there. The stripes come out 0.536 um west of
+# where the offset alone puts them, so that is added, and the strap centers
+# then lie within 0.41 um of each slice's middle.
+# Each M6 pin crossing takes a full array of V6 cuts (7 by 4, 46 nm apart)
+# instead of the core grid's sparse one, since the slice's current leaves its
+# pins there.
+set strap_width 0.544
+set strap_spacing 0.096
+set strap_pitch [expr {2 * ($strap_width + $strap_spacing)}]
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "zpad_slice"} continue
@@ -46,11 +52,11 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
   set left [expr {[$box xMin] / double([$block getDbUnitsPerMicron]) - 3.0}]
-  set first [expr {$middle - 0.816 - $left + 0.536}]
-  set offset [expr {$first - floor($first / 2.176) * 2.176}]
+  set first [expr {$middle - $strap_spacing / 2.0 - $strap_width - $left + 0.536}]
+  set offset [expr {$first - floor($first / $strap_pitch) * $strap_pitch}]
   define_pdn_grid -name $name -voltage_domains CORE -macro -instances $name -halo {3.0 1.0 3.0 1.0}
-  add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.544 -pitch 2.176 -offset $offset
-  connect_m6_to_m7 $name
+  add_pdn_stripe -grid $name -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $offset
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid $name -layers {M7 M8} -cut_pitch 0.078
 }
 
