@@ -359,16 +359,17 @@ M6 tracks start at 12 nm at both levels, like M4's, in place of the kit's
 both layers only with equal offsets.
 
 The top adds M7 straps (0.544 um) joined to every slice's M6 pins and to M8:
-at 10.8 um over the spine, the band and the channels, and at 2.176 um over
-each slice, where the top routes few signals, with one strap of each rail
-0.544 um to either side of the slice's middle. The drop analysis at the top
-takes each slice's current in at the middle of each of its M6 pins, 3.5 mA a
-pin, so the distance from that point to the nearest M7 strap sets most of the
-slice's share of the top's drop. M8 and M9 are arrays of 2 um straps (the
-layers' widest) at a 6 um pitch for the two rails, so each rail covers a
-third of each layer. Vias between M6 and M7 use a cut pitch of 0.34 by
-0.08 um, M7 to M8 0.078 um and M8 to M9 0.114 um, to keep the cut spacing
-rules.
+at 10.8 um over the spine, the band and the channels, and over each slice,
+where the top routes almost no signal, a mesh of straps 0.096 um apart (42% of
+the layer for each rail) whose two rails meet at the slice's middle. The drop
+analysis at the top takes each slice's current in at the middle of each of its
+M6 pins, about 5 mA a pin, so the M6 and V6 resistance next to that point set
+much of the slice's share of the top's drop. M8 and M9 are arrays of 2 um
+straps (the layers' widest) at a 6 um pitch for the two rails, so each rail
+covers a third of each layer. Vias between M6 and M7 use a cut pitch of 0.34
+by 0.08 um in the core grid and 0.078 um both ways on the slices' pins (28
+cuts a crossing), M7 to M8 0.078 um and M8 to M9 0.114 um, to keep the cut
+spacing rules.
 
 Bumps alternate VDD and VSS on a 50 um checkerboard over the whole die, so each
 rail's bumps are 100 um apart along a row or a column. We assume a 16 um pad for
