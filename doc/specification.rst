@@ -60,8 +60,9 @@ Data flow
    footprint, allocates cache slots and issues the reads, while both lanes
    compute the current tile (lane 0 the even rows, lane 1 the odd rows).
 4. The read arbiter grants the slices' requests in rotating order and issues
-   single-beat reads with the slice number as the ID. Read data are broadcast
-   to all slices, and each slice takes the beats with its own ID.
+   single-beat reads with the slice number as the ID. Each read beat is
+   loaded into the fill register of the slice that its ID names, next to
+   that slice's ports.
 5. Each lane projects its guard position, folds the bicubic taps into the
    face, reads its four cache banks and filters.
 6. The write combiner collects tile rows in its four SRAMs and writes each
@@ -82,7 +83,7 @@ queue is needed. ``m_axi_rready`` is 1 whenever the block is out of reset.
 Edge after the beat        Register                    Place
 =========================  ==========================  ==================
 0                          frame-port R register       north band
-1                          broadcast register          hub
+1                          slice's fill register       spine, at the slice
 2                          slice input register        slice port corner
 3                          bank write register         SRAM pin channel
 4 to 6                     SRAM writes of up to three
@@ -331,8 +332,9 @@ die holds the frame-port registers beside their pins, which lie on the north
 edge within 50 um of the spine, with clk at the spine. The spine, 64.4 um wide,
 runs down the middle: one facing pair of combiner SRAMs sits at its head under
 the band and the other at its foot, and the hub at the die center between them
-holds the broadcast registers, the arbiter, the dispatcher, the parser, the
-status unit, the combiner's logic and the clock root. The four slices lie two
+holds the arbiter, the dispatcher, the parser, the status unit, the
+combiner's logic and the clock root. Each slice's fill register is placed in
+the spine along that slice's edge. The four slices lie two
 on each side of the spine, u_slice0 NW in R0, u_slice1 SW in MX, u_slice2 NE
 in MY and u_slice3 SE in R180, so that every port corner faces the hub. The
 channels between north and south slices are 10 um. rst_n, the streams and the
@@ -413,8 +415,8 @@ visible at the ports, so the testbench derives them:
 - Bank writes are six a read beat, three words into bank ``k`` of each lane.
   The testbench checks that no tile of the run reaches 54 samples past
   ``x0``, where a fetch of the third beat column would write two words a beat.
-- Clock gates open are a lower bound over the 126 gates. Each read beat opens
-  five (broadcast register, tail register and three word writes), each bank
+- Clock gates open are a lower bound over the 129 gates. Each read beat opens
+  five (its slice's fill register, tail register and three word writes), each bank
   read one word gate, each tile row four (lane row buffer, slice skid entry,
   combiner skid entry, combiner SRAM data), each tile one map gate, each write
   beat three and each command beat one staging gate. The lanes' front and back

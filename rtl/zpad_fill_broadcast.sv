@@ -1,4 +1,4 @@
-// Read data path from the frame-port R register in the band to one broadcast register for all slices.
+// Read data path from the frame-port R register in the band to a fill register for each slice.
 module zpad_fill_broadcast (
   input  logic         clk,
   input  logic         rst_n,          // local synchronous reset
@@ -12,7 +12,7 @@ module zpad_fill_broadcast (
 
   // SLICES
   output logic [3:0]   fill_valid,
-  output logic [319:0] fill_data,      // ten sample bits of each 16-bit container
+  output logic [3:0][319:0] fill_data, // ten sample bits of each 16-bit container, a copy for each slice
 
   output logic         read_error
 );
@@ -39,19 +39,29 @@ module zpad_fill_broadcast (
     end
   end
 
-  // BROADCAST REGISTER
-  logic broadcast_clk;
+  // FILL REGISTERS
+  // Each slice's copy loads only on that slice's beats. The slice takes fill_data only
+  // while its fill_valid is set, so it never sees the beats that its copy skips.
+  for (genvar s = 0; s < 4; s++) begin : g_fill
+    logic         load;
+    logic         fill_clk;
+    logic [319:0] value;
 
-  zpad_clock_gate u_broadcast_gate (
-    .clk       (clk),
-    .enable    (band_valid),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (broadcast_clk)
-  );
+    assign load = band_valid && (band_id == 2'(s));
 
-  always_ff @(posedge broadcast_clk) begin
-    fill_data <= band_data;
+    zpad_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      value <= band_data;
+    end
+
+    assign fill_data[s] = value;
   end
 
   always_ff @(posedge clk) begin

@@ -25,11 +25,12 @@ module zpad_port_channel #(
   input  logic                 gate_open,
   output logic                 marked_load,
   output logic                 accepted,
-  output logic [TAG_WIDTH-1:0] accepted_tag
+  output logic [TAG_WIDTH-1:0] accepted_tag  // valid only with accepted
 );
 
   localparam int PTR_WIDTH    = $clog2(DEPTH);
   localparam int CREDIT_WIDTH = $clog2(DEPTH + 1);
+  localparam int GROUPS       = (WIDTH + 31) / 32;   // 32-bit groups of the data
 
   // CREDITS
   logic [CREDIT_WIDTH-1:0] credits;
@@ -80,7 +81,7 @@ module zpad_port_channel #(
   end
 
   // BAND BUFFER
-  logic [WIDTH-1:0]     buffer [2**PTR_WIDTH];   // rows past DEPTH read as zeros
+  logic [WIDTH-1:0]     buffer [DEPTH];
   logic [PTR_WIDTH-1:0] write_ptr;
   logic [PTR_WIDTH-1:0] read_ptr;
   logic [PTR_WIDTH:0]   buffer_count;
@@ -140,8 +141,55 @@ module zpad_port_channel #(
     end
   end
 
-  for (genvar i = DEPTH; i < 2**PTR_WIDTH; i++) begin : g_unused
-    assign buffer[i] = '0;
+  // HEAD SELECT
+  // A registered one-hot over the band buffer's entries, with the wire stage on the
+  // top bit, taken from the next read pointer and count. It is copied once for each
+  // 32 bits of data, so that no decoded pointer fans out across the whole width.
+  logic [PTR_WIDTH-1:0] read_ptr_next;
+  logic [PTR_WIDTH:0]   count_next;
+  logic [DEPTH:0]       select_next;
+  logic [WIDTH-1:0]     head_data;
+
+  (* keep *) logic [GROUPS-1:0][DEPTH:0] head_copy;
+
+  always_comb begin
+    read_ptr_next = read_ptr;
+    if (load_output) begin
+      read_ptr_next = (read_ptr == PTR_WIDTH'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+    end
+  end
+
+  assign count_next = load_output ? count_after_load : count_kept;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      select_next[i] = (count_next != '0) && (read_ptr_next == PTR_WIDTH'(i));
+    end
+    select_next[DEPTH] = (count_next == '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_copy <= {GROUPS{1'b1, DEPTH'(0)}};
+    end else begin
+      head_copy <= {GROUPS{select_next}};
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_head_group
+    localparam int LOW  = 32 * g;
+    localparam int BITS = (WIDTH - LOW < 32) ? WIDTH - LOW : 32;
+
+    logic [BITS-1:0] selected;
+
+    always_comb begin
+      selected = wire_data[LOW +: BITS] & {BITS{head_copy[g][DEPTH]}};
+      for (int i = 0; i < DEPTH; i++) begin
+        selected |= buffer[i][LOW +: BITS] & {BITS{head_copy[g][i]}};
+      end
+    end
+
+    assign head_data[LOW +: BITS] = selected;
   end
 
   // OUTPUT STAGE
@@ -154,7 +202,6 @@ module zpad_port_channel #(
   logic             spare_valid;     // the other entry holds the next item
   logic             shown;
   logic [WIDTH-1:0] entry [2];
-  logic [WIDTH-1:0] head_data;
   logic             head_valid;
   logic             head_mark;
   logic             head_loadable;
@@ -162,7 +209,6 @@ module zpad_port_channel #(
   logic             transfer;
 
   assign head_valid    = ~buffer_empty | wire_valid;
-  assign head_data     = buffer_empty ? wire_data : buffer[read_ptr];
   assign head_mark     = USE_MARK & head_data[0];
   assign head_loadable = head_valid & (~head_mark | gate_open);
   assign load_output   = head_loadable & ~(output_valid & spare_valid);
@@ -201,8 +247,6 @@ module zpad_port_channel #(
   // The select is copied once for each 32 bits of the port, since one register at
   // the band cannot drive the whole width within the port budget. The copies are
   // kept apart from each other and from the control select.
-  localparam int GROUPS = (WIDTH + 31) / 32;
-
   (* keep *) logic [GROUPS-1:0] shown_copy;
 
   always_ff @(posedge clk) begin
@@ -233,10 +277,10 @@ module zpad_port_channel #(
     end
   end
 
+  // The tag is loaded in every cycle, so that the port's ready reaches no enable. In the
+  // cycle that accepted is set it still holds the tag of the item just transferred.
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      accepted_tag <= out_data[TAG_WIDTH-1:0];
-    end
+    accepted_tag <= out_data[TAG_WIDTH-1:0];
   end
 
   // CHECKS
@@ -247,8 +291,20 @@ module zpad_port_channel #(
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) !(spare_valid && !output_valid));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) shown_copy == {GROUPS{shown}});
 
+  // Every head copy is one-hot, on the wire stage while the band buffer is empty and on
+  // the read pointer's entry otherwise.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_head_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) $onehot(head_copy[g]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
+                     head_copy[g] == ((DEPTH+1)'(1) << (buffer_empty ? (PTR_WIDTH+1)'(DEPTH) : {1'b0, read_ptr})));
+  end
+
   // An offered item stays offered and unchanged until the port takes it.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) (out_valid && !out_ready) |=> out_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) (out_valid && !out_ready) |=> $stable(out_data));
+
+  // An accepted tag is the one that was at the port in the cycle before.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
+                   accepted |-> (accepted_tag == $past(out_data[TAG_WIDTH-1:0])));
 
 endmodule

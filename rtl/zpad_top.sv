@@ -290,8 +290,8 @@ module zpad_top (
   assign m_axi_arid   = ar_out[1:0];
 
   // FILL BROADCAST
-  logic [3:0]   fill_valid;
-  logic [319:0] fill_data;
+  logic [3:0]        fill_valid;
+  logic [3:0][319:0] fill_data;
 
   zpad_fill_broadcast u_fill_broadcast (
     .clk        (clk),
@@ -369,7 +369,7 @@ module zpad_top (
     .rreq_line     (rreq_line[0 +: 12]),
     .rreq_column   (rreq_column[0 +: 7]),
     .fill_valid    (fill_valid[0]),
-    .fill_data     (fill_data),
+    .fill_data     (fill_data[0]),
     .row_valid     (row_valid[0]),
     .row_ready     (row_ready[0]),
     .row_slot      (row_slot[0 +: 5]),
@@ -403,7 +403,7 @@ module zpad_top (
     .rreq_line     (rreq_line[12 +: 12]),
     .rreq_column   (rreq_column[7 +: 7]),
     .fill_valid    (fill_valid[1]),
-    .fill_data     (fill_data),
+    .fill_data     (fill_data[1]),
     .row_valid     (row_valid[1]),
     .row_ready     (row_ready[1]),
     .row_slot      (row_slot[5 +: 5]),
@@ -437,7 +437,7 @@ module zpad_top (
     .rreq_line     (rreq_line[24 +: 12]),
     .rreq_column   (rreq_column[14 +: 7]),
     .fill_valid    (fill_valid[2]),
-    .fill_data     (fill_data),
+    .fill_data     (fill_data[2]),
     .row_valid     (row_valid[2]),
     .row_ready     (row_ready[2]),
     .row_slot      (row_slot[10 +: 5]),
@@ -471,7 +471,7 @@ module zpad_top (
     .rreq_line     (rreq_line[36 +: 12]),
     .rreq_column   (rreq_column[21 +: 7]),
     .fill_valid    (fill_valid[3]),
-    .fill_data     (fill_data),
+    .fill_data     (fill_data[3]),
     .row_valid     (row_valid[3]),
     .row_ready     (row_ready[3]),
     .row_slot      (row_slot[15 +: 5]),
