@@ -209,6 +209,22 @@ ir-path:
 ir-path-test:
 	python3 -m pytest -q -p no:cacheprovider tests/ir_path
 
+# FOOTPRINT PROOF
+# The footprint's row groups stay below 512 under every legal configuration.
+# The fault task allows N up to 2047 and must find a group above.
+FORMAL_BUILD := build/formal
+
+.PHONY: formal-footprint formal-footprint-fault
+
+formal-footprint:
+	mkdir -p $(FORMAL_BUILD)
+	cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_BUILD)/footprint_prove footprint_groups.sby prove
+
+formal-footprint-fault:
+	mkdir -p $(FORMAL_BUILD)
+	cd tests/formal && ! sby -f -d $(CURDIR)/$(FORMAL_BUILD)/footprint_fault footprint_groups.sby fault
+	grep -q 'Assert failed' $(FORMAL_BUILD)/footprint_fault/logfile.txt
+
 # UNIT BENCHES
 DATAPATH_UNITS := coefficient_table tap_fold align filter reciprocal projection
 datapath_rtl = $(if $(filter tap_fold,$1),rtl/zpad_tap_fold.sv rtl/zpad_coefficient_table.sv,$(if $(filter projection,$1),rtl/zpad_projection.sv rtl/zpad_reciprocal.sv,rtl/zpad_$1.sv))
@@ -242,7 +258,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: bench-slice bench-top early-slice early-top
 
 bench-slice:
-	signoff run signoff/zpad_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/zpad_slice.bench
+	signoff run signoff/zpad_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/zpad_slice.bench
 
 bench-top:
 	signoff run signoff/zpad_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/zpad_top.bench
@@ -255,7 +271,7 @@ early-top:
 
 # TEST
 # Every step runs even when an earlier one fails, and the count closes the run.
-TEST_STEPS := model-test ir-path-test unit-datapath slice-unit unit-top bench-slice bench-top bench-sim-faults \
+TEST_STEPS := model-test ir-path-test formal-footprint formal-footprint-fault unit-datapath slice-unit unit-top bench-slice bench-top bench-sim-faults \
               place-slice check-floorplan-slice check-floorplan-faults early-slice final-slice \
               views-slice equiv-slice synth-top floorplan-top place-top check-floorplan-top measure-top \
               early-top cts-top grt-top route-top final-top equiv-top measure-final \

@@ -142,22 +142,84 @@ The proofs are not kept in the repository and were not run again. The
 sequencer mutant was shown equal at every output while its sample is valid;
 that the lane ignores an invalid sample rests on reading the RTL.
 
-The status mutant changes only when a completion word leaves. With the stuck
+The status mutant changes only when a completion word waits. With the stuck
 bit the reservation count reads 1 or 3, never 0, so a finished pad command
 stays out of the queue while three words wait in it, and after an odd number
 of packets since reset while any word waits, until the queue empties or the
-next packet closes. Its word can then leave one cycle later than on the RTL,
-and its order against every other word is the same. The ``commands`` run holds
-the status stream while its second pad command finishes and closes packets
-well after the completion until the queue is full, which checks the order far
-outside the status checker's eight-cycle window, but a copy of the RTL with
-this mutant passes every run in the simulator. Only a rule on when a waiting
-word is offered, for instance that waiting words leave back to back, would
-catch it, and the interface note gives none.
+next packet closes. Its word then usually leaves one cycle later than on the
+RTL, in the same order. In one case the order changes as well. After an even
+number of packets since reset, and with a word waiting, a completion that is
+accepted in the cycle in which the closing beat of a configuration or
+malformed packet is taken stays out of the queue until the queue has emptied.
+The packet's word then leaves first, where the RTL sends the completion
+first. That beat is taken three cycles after the last write response, inside
+the status checker's eight-cycle window. A hand-made run in a copy of the
+bench and RTL under ``build/`` (not kept) showed it: sixteen small pad
+commands with held status, the closing beat taken 2 to 9 cycles after the
+last response, and the order differed from the RTL's only at 3 cycles with an
+even packet count. With the RTL assertions on, the queue's own check on
+``count_next`` fired under the mutant in that run, but the sign-off's mutant
+runs leave assertions out. The ``commands`` run holds the status stream while
+its second pad command finishes and closes packets well after the completion
+until the queue is full, but a copy of the RTL with this mutant passes every
+run in the simulator. The interface note says that words leave in the order
+of their events, but not in which cycle a completion arises against its last
+write response, so neither the late word nor the swapped pair breaks a stated
+rule. We leave it as a survivor.
 
-The slice's sign-off run of ``make signoff`` (run record Slice, whole sign-off run 02)
-drew three more survivors from its own draw, which the table lists without
-analysis. Both levels' mutant checks pass their bars with them.
+The slice's sign-off run of ``make signoff`` (run record Slice, whole sign-off
+run 02) drew four survivors of its own: the three below and bit 4 of entry
+4's beat column, which the earlier table left out. The slice bench
+(``tests/unit/slice``) now runs as an extra bench of the slice's sign-off
+run, with eleven of its eighteen runs, and ``make bench-slice`` runs the
+coverage and mutant checks too. Three changes were made to it:
+
+- Rows must leave in the order that the slice's design note gives, lines 0
+  to 15 of each tile and tile by tile. Before, the bench only refused a row
+  given twice.
+- The ``large`` run (N 1920, G 128) pads corner tiles (6, 6) and then (5, 5)
+  of face 2.
+- The slice's assertions are held off for the first eight cycles of reset,
+  since the mutant runs start from all ones.
+
+Each of the four mutants was also made by hand in a copy of the RTL under
+``build/`` and run in the slice bench in Verilator, with the RTL assertions
+off, from a start of zeros, of ones and a random one.
+
+- The row output's lane turn keeps its value through reset. From all ones it
+  starts at 1, so lane 1's row leaves ahead of lane 0's, and every run of the
+  slice bench fails on the row order. The top places each row by its line,
+  which is why none of the twelve runs saw it. From zeros the mutant passes.
+  The turn is 1 only while lane 0's row has left and lane 1's has not, and
+  resets made by hand after one to four rows of a tile each found it at 0.
+- Bit 4 of entry 4's beat column, and the inverted append condition, which
+  lets entry 5 take the face of every later lookup, both fail the ``large``
+  run from all three starts. In tile (6, 6), face 1 takes a sixth row group
+  that only the window's unused last line reaches. Under the mutant that
+  group is fetched from face 5, and tile (5, 5) hits it with the same columns
+  and reads the wrong samples. Why the top's ``reset`` run, whose 1216-sample
+  face has beat columns 16 to 31, misses the column bit was not analysed.
+- Bit 9 of ``group_low`` is never set for a legal configuration. The
+  footprint clamps every window start to at most N + G - 4, which is 2044
+  for N 1920 and G 128, and the row group is that line divided by 4, at most
+  511. ``make formal-footprint`` proves this on the footprint with PDR, from
+  zeros, with N from 32 to 1920 and G from 16 to 128 (the walker passes N/2
+  and G/2 for chroma) and with the projection's results left free. Forcing
+  the bit to 0 thus changes no output from a start of zeros. The first
+  version of the proof, with the projection in, ran 25 minutes without an
+  answer. ``make formal-footprint-fault`` allows N up to 2047 and fails as it
+  should, at step 23. The sign-off's own proof has no legal ranges, so the
+  mutant still counts as a survivor there, and no test can kill it.
+
+After these changes ``make bench-slice`` kills 29 of 30 mutants and all 20
+control mutants, from the same draw as before. The slice bench kills the row
+output mutant in its ``corner`` run and the two walker mutants in its
+``large`` run, and the ``group_low`` mutant is the one survivor. The design's
+own bench alone still kills 27 and 19, which is what binds at a release.
+Line and branch coverage stay at 99.7% and 99.5%. ``make bench-top``, whose
+bench is unchanged, drew the same mutants as before and kills 28 of 30 and 18
+of 20, with lines at 99.4% and branches at 98.9%. Its survivors are the
+status, sequencer, run walker and write combiner mutants of the table.
 
 =========================================  =================  ==========================================
 Mutant                                     Outcome            Cause
@@ -176,17 +238,23 @@ match inverted                             changes (proof)    ``side_row`` is fa
 ``zpad_lane_sequencer.sv:62``, a word      equal while        ``column`` is loaded with 0 by the take
 register's reset removed                   valid (proof, in   that raises ``sample_valid``
                                            part)
-``zpad_status.sv:66``, ``reserved[0]``     survives (timing   a completion word that waits behind
-stuck at 1                                 only)              others leaves one cycle late, in the
-                                                              same order, and no rule of the
-                                                              interface note fixes that cycle
-``zpad_row_output.sv:58``, the skid        survives (slice    not analysed yet
-gate's reset stuck inactive                run, listed)
-``zpad_tile_walker.sv:169``, bit 9 of      survives (slice    not analysed yet
-``group_low`` stuck at 0                   run, listed)
-``zpad_tile_walker.sv:293``, the entry     survives (slice    not analysed yet
-append condition inverted                  run, control,
-                                           listed)
+``zpad_status.sv:66``, ``reserved[0]``     survives (timing   a waiting completion word leaves one
+stuck at 1                                 and order)         cycle late, or after a packet's word
+                                                              that closed in its cycle of acceptance,
+                                                              and no rule of the interface note fixes
+                                                              either
+``zpad_row_output.sv:58``, the lane        killed by the      the turn is not reset, so from all ones
+turn's reset removed                       slice bench        lane 1's rows leave first, which the top
+                                           (``corner``)       hides and the row order check catches
+``zpad_tile_walker.sv:169``, bit 9 of      no output          window starts are clamped to N + G - 4,
+``group_low`` stuck at 0                   changes (proof,    so the bit is 0 for every legal
+                                           legal N and G)     configuration
+``zpad_tile_walker.sv:292``, bit 4 of      killed by the      the fifth row group of a tile whose
+entry 4's beat column stuck at 0           slice bench        beat column has bit 4 set
+                                           (``large``)
+``zpad_tile_walker.sv:293``, the entry     killed by the      entry 5 takes face 5 from the later
+append condition inverted (control)        slice bench        lookups, and (5, 5) reads the wrong
+                                           (``large``)        group fetched for (6, 6)
 =========================================  =================  ==========================================
 
 Scan chains

@@ -18,6 +18,16 @@ sdc = ["constraints/zpad_slice_shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# The slice's own bench drives its ports directly and checks the row order at
+# the row port, which the top's write path does not depend on.
+[[extra_bench]]
+top = "zpad_slice_unit_tb"
+files = ["tests/unit/slice/zpad_slice_unit_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=corner +seed=1", "+test=chroma +seed=1", "+test=run +seed=1", "+test=planes +seed=1",
+            "+test=clear +seed=1", "+test=refill +seed=1", "+test=reset +seed=1", "+test=large +seed=1",
+            "+test=stream +seed=1", "+test=reset +seed=2 +stalls", "+test=large +seed=2 +stalls"]
+
 # Every port is driven and loaded as at the top. The scan ports carry nothing
 # in func mode and keep a token delay of 20 ps there.
 [[timing.port]]

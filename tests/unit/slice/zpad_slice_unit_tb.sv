@@ -76,6 +76,14 @@ module zpad_slice_unit_tb;
     .scan_out      (scan_out)
   );
 
+  // The slice's assertions are held off until reset has reached its units, since the
+  // registers may start from any state.
+  initial begin
+    $assertoff(0, dut);
+    repeat (8) @(posedge clk);
+    $asserton(0, dut);
+  end
+
   // CUBE ADJACENCY
   // Neighbor face, neighbor edge and flip for edges top, right, bottom and
   // left of faces +X, -X, +Y, -Y, +Z and -Z.
@@ -236,6 +244,8 @@ module zpad_slice_unit_tb;
   int     credits = 2;
   int     requests = 0;
   int     beats = 0;
+  int     row_order [$];   // slots of the tiles sent, oldest first
+  int     order_line = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -267,6 +277,7 @@ module zpad_slice_unit_tb;
         slot_seed[slot] = picture_seed;
         slot_busy[slot] = 1'b1;
         slot_rows[slot] = '0;
+        row_order.push_back(slot);
         tile_valid <= 1'b1;
         tile_plane <= 2'(tile.plane);
         tile_face  <= 3'(tile.face);
@@ -390,6 +401,16 @@ module zpad_slice_unit_tb;
         automatic int slot = int'(row_slot);
         automatic int line = int'(row_line);
         automatic tile_t tile = slot_tile[slot];
+        if (row_order.size() == 0 || slot != row_order[0] || line != order_line) begin
+          fail($sformatf("row %0d of slot %0d where row %0d of slot %0d was due", line, slot, order_line,
+                         (row_order.size() > 0) ? row_order[0] : -1));
+        end
+        if (row_order.size() > 0 && order_line == 15) begin
+          void'(row_order.pop_front());
+          order_line = 0;
+        end else begin
+          order_line++;
+        end
         if (!slot_busy[slot]) begin
           fail($sformatf("row for idle combiner slot %0d", slot));
         end else if (slot_rows[slot][line]) begin
@@ -502,6 +523,8 @@ module zpad_slice_unit_tb;
     tiles_sent     = 0;
     tiles_finished = 0;
     done_pulses    = 0;
+    row_order.delete();
+    order_line     = 0;
     add_tile(plane, face, x, y);
     release_next = 1'b1;
     @(negedge clk);
@@ -623,6 +646,11 @@ module zpad_slice_unit_tb;
     cfg_guard     = 8'd128;
     clear_cache(3);
     add_tile(0, 2, 7, 7);
+    // The footprint of (6, 6) on face 1 takes a sixth row group, which only the
+    // window's unused last line reaches. (5, 5) then hits that group with the
+    // same columns and does use it.
+    add_tile(0, 2, 6, 6);
+    add_tile(0, 2, 5, 5);
     add_tile(0, 2, 0, 0);
     add_tile(0, 2, 128, 7);
     add_run(0, 2, 60, 3, 2, 1'b1);
