@@ -31,8 +31,13 @@ with 8, so its figures can differ a little from these. ``signoff.csv`` holds
 the figures that the sign-off command compares its runs with (``--record``).
 
 Later RTL changes need a reason from a report, a review or a failing test,
-recorded here. One has been made since the RTL freeze at 8a5daa1: commit
+recorded here. Two have been made since the RTL freeze at 8a5daa1: commit
 39df666 took the frame port's ready off the W channel's 582 output registers
 and split the address pipeline's adds over five stages, for the setup misses
 of ``signoff_top_01.rst`` (its causes section); the testbench, coverage,
-mutants and equivalence pass after it (``signoff_top_02.rst``).
+mutants and equivalence pass after it (``signoff_top_02.rst``). Commit 2685bc4 gave
+each slice its own fill register, copied the port channels' head select once
+a 32-bit group and took the ready off the W channel's accepted tag, for the
+setup misses of ``signoff_top_02.rst``; the testbench, coverage, mutants, the
+virus run and the equivalence of the synthesized top pass after it
+(``closure_02.rst``).
