@@ -447,7 +447,8 @@ Port                   Dir    Width  Description
 ``fill_valid``         in     1      a read beat for this slice, in request order
 ``fill_data``          in     320    sample ``k`` of the beat in bits ``10k+9`` to
                                      ``10k``; the top keeps only the ten sample
-                                     bits of each container
+                                     bits of each container, and the bits hold
+                                     a beat only while ``fill_valid`` is set
 ``row_valid``          out    1      one tile row of 16 samples
 ``row_ready``          in     1
 ``row_slot``           out    5      combiner slot of the tile
