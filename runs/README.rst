@@ -23,9 +23,13 @@ closure_01 (B)    top    routed   -37.4     -0.64     +2.9      0         172,27
 signoff_slice_02  slice  routed   +15.3     0.00      +8.4      0         33,376      0a9ba90
 signoff_top_02    top    routed   -27.0     -0.15     +1.8      0         172,273     0a9ba90
 flat_02           both   routed   -51.7     -1.92     +1.6      n/a       n/a         0a9ba90
+closure_02 (S)    top    routed   -66.7     -0.31     +1.4      0         172,273     2b373d6
+signoff_slice_03  slice  routed   +15.3     0.00      +8.0      0         33,376      fa6bd30
+signoff_top_03    top    routed   -30.1     -0.25     +2.5      0         172,273     fa6bd30
+flat_03           both   routed   -31.9     -0.86     +3.1      n/a       n/a         fa6bd30
 ================  =====  =======  ========  ========  ========  ========  ==========  =======
 
-The runs of record (``signoff_*_02``) come from ``make signoff`` in a clean
+The runs of record (``signoff_*_03``) come from ``make signoff`` in a clean
 checkout, with 12 threads for the layouts; CI runs both
 with 8, so its figures can differ a little from these. ``signoff.csv`` holds
 the figures that the sign-off command compares its runs with (``--record``).

@@ -55,8 +55,17 @@ the spine, and the north slices' ``cfg_adjacency`` pins are 190 um away
 (-48.3 ps in R, -66.7 ps in S), the dispatcher's state into its next state
 and the status occupancy (-29.3 and -33.3 ps), the W channel's mark bit into
 the output entries' loads (-15.4 and -16.9 ps) and ``m_axi_arready`` into the
-AR channel's select (-8.0 ps in R). These are not fixed: a copy of the
-slices' configuration for each slice, as for the fill data, is the next step.
+AR channel's select (-8.0 ps in R). These are not fixed in the design of record.
+
+A copy of the slices' configuration for each slice, loaded on the same gated
+clock as ``active``, was written and passed the unit benches, the
+simulator's twelve runs, the four-state run and the equivalence of its
+synthesized top (not merged). Its first layout (run C, 4 threads, on a slice
+of the same design built at 8 threads) missed by -60.8 ps on 547 ends, 394 of
+them from the parser's beat staging into its shadow register, which the
+placer had moved apart, and the W channel's wire stage into its output
+entries. It needs the parser's registers placed by region before it can be
+judged.
 
 Drop
 ----

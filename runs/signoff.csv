@@ -8,18 +8,18 @@ zpad_slice,bench_virus_cycles,37716
 zpad_slice,bench_virus_r_beats_per_cycle,0.5518
 zpad_slice,bench_virus_samples_per_cycle,5.8645
 zpad_slice,bench_virus_w_beats_per_cycle,0.2138
-zpad_slice,cell_area_um2,11212.6
+zpad_slice,cell_area_um2,11219.6
 zpad_slice,core_area_um2,33375.7
 zpad_slice,die_area_um2,34293.7
 zpad_slice,excepted_endpoints,0
 zpad_slice,exceptions,2
-zpad_slice,hold_slack_ns,0.008351
+zpad_slice,hold_slack_ns,0.00803
 zpad_slice,period_ns,0.6734
-zpad_slice,power_mw,74.9082
+zpad_slice,power_mw,73.635
 zpad_slice,setup_slack_ns,0.015322
 zpad_slice,synth_cells,63781
 zpad_slice,timed_endpoints,66160
-zpad_slice,wire_length_um,546787
+zpad_slice,wire_length_um,546833
 zpad_top,bench_pad_cycles,31669
 zpad_top,bench_pad_samples,184320
 zpad_top,bench_virus_bank_reads_per_cycle,6.0232
@@ -29,16 +29,16 @@ zpad_top,bench_virus_cycles,37716
 zpad_top,bench_virus_r_beats_per_cycle,0.5518
 zpad_top,bench_virus_samples_per_cycle,5.8645
 zpad_top,bench_virus_w_beats_per_cycle,0.2138
-zpad_top,cell_area_um2,7755.69
+zpad_top,cell_area_um2,8491.44
 zpad_top,core_area_um2,172273
 zpad_top,die_area_um2,172273
 zpad_top,excepted_endpoints,24
 zpad_top,exceptions,6
-zpad_top,hold_slack_ns,0.001792
+zpad_top,hold_slack_ns,0.002548
 zpad_top,max_delays_ns,0.6734
 zpad_top,period_ns,0.6734
-zpad_top,power_mw,344.357
-zpad_top,setup_slack_ns,-0.027011
-zpad_top,synth_cells,32611
-zpad_top,timed_endpoints,58791
-zpad_top,wire_length_um,754503
+zpad_top,power_mw,338.972
+zpad_top,setup_slack_ns,-0.030076
+zpad_top,synth_cells,35139
+zpad_top,timed_endpoints,63305
+zpad_top,wire_length_um,772750
