@@ -201,7 +201,7 @@ Port           Dir    Use
 =================  ========  ===============================================
 Chains             Count     Length
 =================  ========  ===============================================
-0 to 7             8         the top's own, 1,493 to 1,494 flops
+0 to 7             8         the top's own, 1,776 to 1,777 flops
 ``8 + 8s + k``     32        chain ``k`` of slice ``s``, 1,990 or 1,991 flops
 =================  ========  ===============================================
 
@@ -238,8 +238,9 @@ Estimates
 The SRAMs have a typical timing view only. Every corner reads it, with a 10%
 derate in place of a slow and a fast view. So these figures are estimates:
 
-- the power on the virus run, 76.8 mW a slice and 346.7 mW for the block at
-  TT, of which the SRAMs take 33.3 mW a slice
+- the power on the virus run, 73.6 mW a slice and 339.0 mW for the block at
+  TT, of which the SRAMs take 33.3 mW a slice (runs of record
+  signoff_slice_03 and signoff_top_03)
 - the static drop, which follows that power
 - the timing of every path into or out of an SRAM, at every corner
 
