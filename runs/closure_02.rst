@@ -65,7 +65,13 @@ of the same design built at 8 threads) missed by -60.8 ps on 547 ends, 394 of
 them from the parser's beat staging into its shadow register, which the
 placer had moved apart, and the W channel's wire stage into its output
 entries. It needs the parser's registers placed by region before it can be
-judged.
+judged. A one-hot dispatcher state, a status occupancy chosen at its end,
+and ``m_axi_awready`` only at the last select of the W gate's address count
+were written after ``signoff_top_03`` for its misses (not merged): unit
+benches, the simulator's twelve runs with unchanged cycle counts, the
+four-state run and the equivalence of the synthesized top with that RTL
+pass, but the equivalence against the previous binary state encoding was
+not decided, and neither change has been laid out.
 
 Drop
 ----
