@@ -45,6 +45,15 @@ The power fell by 1.3 mW because each slice's fill input register now
 toggles only on that slice's beats (each slice's fill register at the top
 loads only those). The drop fell with the denser feed. At 1.25 times the
 virus power the slice reads 0.349% VDD and 0.359% VSS. The mutant figures
-count the slice's own bench too. For a release the sign-off command counts
-the design's own testbench alone, as its coverage notes say, and that bench
-killed 27 of 30 and 19 of 20 in run 02; ``--release`` was not run here.
+count the slice's own bench too.
+
+``signoff run --release`` on the same layout (41 minutes) gives SIGNOFF PASS
+with 29 checks, the record included. At a release the command counts the
+design's own testbench alone, and its mutant notes list four survivors (27
+of 30 and 19 of 20): the three that the slice's bench kills
+(``zpad_tile_walker.sv:292`` and ``:293``, ``zpad_row_output.sv:58``) and
+``group_low`` bit 9::
+
+    PASS  mutants      2 of 2 items passed, 2253 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS zpad_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
