@@ -105,9 +105,13 @@ shift     SS      +268.6                +21.9
 shift     FF      +444.5                +3.1
 ========  ======  ====================  ====================
 
-Flat setup improved from -51.7 ps on 257 ends to -31.9 ps on 322 ends, with
-the same causes as the top's own miss and the frame port's ready inputs,
-whose budgets count from the die's mean clock arrival. Flat hold is met in
+Flat setup improved from -51.7 ps on 257 ends to -31.9 ps on 322 ends. The
+worst ends are the top's own misses (``aw_ahead``, the W channel's entries,
+the configuration into ``u_slice2``, the south fill registers) and the frame
+port's outputs (``m_axi_wdata[253]`` -25.8 ps, ``m_axi_araddr`` and
+``m_axi_wlast`` under 8 ps) and ``scan_out[32]`` (-20.0 ps), whose budgets
+count from the die's mean clock arrival, later than the top's port
+registers. Flat hold is met in
 both modes at both corners.
 
 Scan shift passed on all 8 chains of the slice and all 40 of the top, and
