@@ -51,7 +51,9 @@ Data flow
 
 1. The command parser takes configuration packets into a staging register and
    copies them to the shadow configuration at a correct ``tlast``. A pad
-   command copies the shadow to the active configuration.
+   command copies the shadow to the active configuration, and its face size,
+   guard and adjacency also to a register of each slice's own, which feeds
+   that slice alone.
 2. The tile dispatcher cuts each plane's guard band into 16x16 tiles and hands
    out runs of up to four adjacent tiles in write order. Before a run is
    dispatched its tiles get slots in the write combiner's ring of 32 tile

@@ -26,10 +26,14 @@ module zpad_cmd_parser (
   // ACTIVE CONFIGURATION
   output logic [10:0]  cfg_face_size,
   output logic [7:0]   cfg_guard,
-  output logic [143:0] cfg_adjacency,
   output logic [119:0] cfg_base,
   output logic [95:0]  cfg_stride,
-  output logic [47:0]  cfg_pitch
+  output logic [47:0]  cfg_pitch,
+
+  // SLICE CONFIGURATION
+  output logic [3:0][10:0]  slice_face_size,
+  output logic [3:0][7:0]   slice_guard,
+  output logic [3:0][143:0] slice_adjacency
 );
 
   localparam logic [3:0] OPCODE_CONFIG = 4'd1;
@@ -370,9 +374,29 @@ module zpad_cmd_parser (
 
   assign cfg_face_size = active[10:0];
   assign cfg_guard     = active[18:11];
-  assign cfg_adjacency = active[162:19];
   assign cfg_base      = active[282:163];
   assign cfg_stride    = active[378:283];
   assign cfg_pitch     = active[426:379];
+
+  // SLICE COPIES
+  // Each slice reads its face size, guard and adjacency from a copy of its own, so
+  // that the copy can sit beside that slice's pins. The copies load behind the
+  // active gate and stay equal to active[162:0].
+  (* keep *) logic [3:0][162:0] slice_active;
+
+  always_ff @(posedge active_clk) begin
+    slice_active <= {4{shadow[162:0]}};
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    assign slice_face_size[s] = slice_active[s][10:0];
+    assign slice_guard[s]     = slice_active[s][18:11];
+    assign slice_adjacency[s] = slice_active[s][162:19];
+  end
+
+  // CHECKS
+  // Case equality, since active and its copies hold x until the first configuration.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
+                   slice_active === {4{active[162:0]}});
 
 endmodule

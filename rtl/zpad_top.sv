@@ -128,10 +128,13 @@ module zpad_top (
   logic [15:0]  pad_tag;
   logic [10:0]  cfg_face_size;
   logic [7:0]   cfg_guard;
-  logic [143:0] cfg_adjacency;
   logic [119:0] cfg_base;
   logic [95:0]  cfg_stride;
   logic [47:0]  cfg_pitch;
+
+  logic [3:0][10:0]  slice_face_size;
+  logic [3:0][7:0]   slice_guard;
+  logic [3:0][143:0] slice_adjacency;
 
   zpad_cmd_parser u_cmd_parser (
     .clk               (clk),
@@ -152,10 +155,12 @@ module zpad_top (
     .pad_tag           (pad_tag),
     .cfg_face_size     (cfg_face_size),
     .cfg_guard         (cfg_guard),
-    .cfg_adjacency     (cfg_adjacency),
     .cfg_base          (cfg_base),
     .cfg_stride        (cfg_stride),
-    .cfg_pitch         (cfg_pitch)
+    .cfg_pitch         (cfg_pitch),
+    .slice_face_size   (slice_face_size),
+    .slice_guard       (slice_guard),
+    .slice_adjacency   (slice_adjacency)
   );
 
   // STATUS
@@ -375,9 +380,9 @@ module zpad_top (
     .row_slot      (row_slot[0 +: 5]),
     .row_line      (row_line[0 +: 4]),
     .row_data      (row_data[0 +: 160]),
-    .cfg_face_size (cfg_face_size),
-    .cfg_guard     (cfg_guard),
-    .cfg_adjacency (cfg_adjacency),
+    .cfg_face_size (slice_face_size[0]),
+    .cfg_guard     (slice_guard[0]),
+    .cfg_adjacency (slice_adjacency[0]),
     .cfg_clear     (cfg_clear),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -409,9 +414,9 @@ module zpad_top (
     .row_slot      (row_slot[5 +: 5]),
     .row_line      (row_line[4 +: 4]),
     .row_data      (row_data[160 +: 160]),
-    .cfg_face_size (cfg_face_size),
-    .cfg_guard     (cfg_guard),
-    .cfg_adjacency (cfg_adjacency),
+    .cfg_face_size (slice_face_size[1]),
+    .cfg_guard     (slice_guard[1]),
+    .cfg_adjacency (slice_adjacency[1]),
     .cfg_clear     (cfg_clear),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -443,9 +448,9 @@ module zpad_top (
     .row_slot      (row_slot[10 +: 5]),
     .row_line      (row_line[8 +: 4]),
     .row_data      (row_data[320 +: 160]),
-    .cfg_face_size (cfg_face_size),
-    .cfg_guard     (cfg_guard),
-    .cfg_adjacency (cfg_adjacency),
+    .cfg_face_size (slice_face_size[2]),
+    .cfg_guard     (slice_guard[2]),
+    .cfg_adjacency (slice_adjacency[2]),
     .cfg_clear     (cfg_clear),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -477,9 +482,9 @@ module zpad_top (
     .row_slot      (row_slot[15 +: 5]),
     .row_line      (row_line[12 +: 4]),
     .row_data      (row_data[480 +: 160]),
-    .cfg_face_size (cfg_face_size),
-    .cfg_guard     (cfg_guard),
-    .cfg_adjacency (cfg_adjacency),
+    .cfg_face_size (slice_face_size[3]),
+    .cfg_guard     (slice_guard[3]),
+    .cfg_adjacency (slice_adjacency[3]),
     .cfg_clear     (cfg_clear),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
