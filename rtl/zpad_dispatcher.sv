@@ -184,86 +184,67 @@ module zpad_dispatcher (
   end
 
   // PAD SEQUENCE
-  typedef enum logic [2:0] {
-    IDLE,
-    QUIET,
-    CLEAR,
-    RUN,
-    DRAIN,
-    REPORT
-  } state_t;
+  // The state is one-hot, so that each output and each term of the next state
+  // reads a single flop rather than a decode of an encoded state.
+  localparam int IDLE   = 0;
+  localparam int QUIET  = 1;
+  localparam int CLEAR  = 2;
+  localparam int RUN    = 3;
+  localparam int DRAIN  = 4;
+  localparam int REPORT = 5;
 
-  state_t state;
-  logic   read_error_flag;
-  logic   write_error_flag;
-  logic   all_issued;
+  logic [5:0] state;              // one flop for each state above
+  logic [5:0] state_next;
+  logic       read_error_flag;
+  logic       write_error_flag;
+  logic       slices_quiet;
+  logic       all_issued;
+  logic       run_done;
 
+  assign slices_quiet  = (slice_idle == 4'hf);
   assign all_issued    = walk_finished && (slice_free == 4'hf);
-  assign assign_enable = (state == RUN);
-  assign pad_running   = (state != IDLE);
-  assign finish_valid  = (state == REPORT);
+  assign assign_enable = state[RUN];
+  assign pad_running   = ~state[IDLE];
+  assign finish_valid  = state[REPORT];
   assign finish_word   = {4'd2, 2'd0, write_error_flag, read_error_flag, 8'd0, pad_tag};
+
+  // The walker's finished flag is still set from the previous pad in the first
+  // cycle of RUN, so DRAIN is entered only once the walker has been started.
+  assign run_done = all_issued && !run_start;
+
+  // NEXT STATE
+  assign state_next[IDLE]   = (state[IDLE] & ~pad_start) | (state[REPORT] & finish_ready);
+  assign state_next[QUIET]  = (state[IDLE] & pad_start) | (state[QUIET] & ~slices_quiet);
+  assign state_next[CLEAR]  = state[QUIET] & slices_quiet;
+  assign state_next[RUN]    = state[CLEAR] | (state[RUN] & ~run_done);
+  assign state_next[DRAIN]  = (state[RUN] & run_done) | (state[DRAIN] & ~write_finished);
+  assign state_next[REPORT] = (state[DRAIN] & write_finished) | (state[REPORT] & ~finish_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state            <= IDLE;
+      state            <= 6'(1) << IDLE;
       cfg_clear        <= 1'b0;
       run_start        <= 1'b0;
       read_error_flag  <= 1'b0;
       write_error_flag <= 1'b0;
     end else begin
-      cfg_clear <= 1'b0;
-      run_start <= 1'b0;
+      state     <= state_next;
+      cfg_clear <= state[QUIET] & slices_quiet;
+      run_start <= state[CLEAR];
       if (read_error) begin
         read_error_flag <= 1'b1;
       end
       if (write_error) begin
         write_error_flag <= 1'b1;
       end
-      case (state)
-        IDLE: begin
-          if (pad_start) begin
-            state            <= QUIET;
-            read_error_flag  <= 1'b0;
-            write_error_flag <= 1'b0;
-          end
-        end
-
-        QUIET: begin
-          if (slice_idle == 4'hf) begin
-            cfg_clear <= 1'b1;
-            state     <= CLEAR;
-          end
-        end
-
-        CLEAR: begin
-          run_start <= 1'b1;
-          state     <= RUN;
-        end
-
-        // The walker's finished flag is still set from the previous pad in the first
-        // cycle of RUN, so DRAIN is entered only once the walker has been started.
-        RUN: begin
-          if (all_issued && !run_start) begin
-            state <= DRAIN;
-          end
-        end
-
-        DRAIN: begin
-          if (write_finished) begin
-            state <= REPORT;
-          end
-        end
-
-        REPORT: begin
-          if (finish_ready) begin
-            state <= IDLE;
-          end
-        end
-
-        default: state <= IDLE;
-      endcase
+      if (state[IDLE] && pad_start) begin
+        read_error_flag  <= 1'b0;
+        write_error_flag <= 1'b0;
+      end
     end
   end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(state));
 
 endmodule

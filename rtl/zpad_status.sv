@@ -26,7 +26,12 @@ module zpad_status (
   // OCCUPANCY
   // Occupancy counts queued words, decoded packets still to report and a waiting
   // completion, so that a packet is never taken without a place for its word. The
-  // three outcomes of a late reserve and pop are prepared from registers.
+  // room and the next occupancy are prepared from registers for each outcome of a
+  // late completion, reserve and pop, which only select. The outcomes with a
+  // completion offered count it only while none is pending, so that finish_valid
+  // selects directly and the 32 loads of pending_word stay off the select. They are
+  // kept apart, since synthesis otherwise moves the completion back to the head of
+  // a sum.
   logic [2:0]  count;
   logic [2:0]  count_next;
   logic [1:0]  reserved;
@@ -38,10 +43,20 @@ module zpad_status (
   logic        finish_accept;
   logic        release_only;
   logic [2:0]  occupancy;
-  logic [3:0]  occupancy_base;
+  logic [2:0]  occupancy_next;
   logic        room_if_reserve;
   logic        room_if_same;
   logic        room_if_pop;
+  logic [2:0]  occupancy_if_reserve;
+  logic [2:0]  occupancy_if_same;
+  logic [2:0]  occupancy_if_pop;
+
+  (* keep *) logic [3:0] occupancy_kept;      // after a release, no completion offered
+  (* keep *) logic [3:0] occupancy_offered;   // after a release, a completion offered
+  (* keep *) logic [2:0] occupancy_kept_up;
+  (* keep *) logic [2:0] occupancy_kept_down;
+  (* keep *) logic [2:0] occupancy_offered_up;
+  (* keep *) logic [2:0] occupancy_offered_down;
 
   assign pop           = valid_reg & m_axis_sts_tready;
   assign push_finish   = pending & ({1'b0, count} + {2'b00, reserved} < 4'd4);
@@ -50,16 +65,35 @@ module zpad_status (
   assign release_only  = release_slot & ~event_valid;
   assign count_next    = count - 3'(pop) + 3'(event_valid) + 3'(push_finish);
 
-  assign occupancy_base  = {1'b0, occupancy} + 4'(finish_accept) - 4'(release_only);
-  assign room_if_reserve = (occupancy_base <= 4'd2);
-  assign room_if_same    = (occupancy_base <= 4'd3);
-  assign room_if_pop     = (occupancy_base <= 4'd4);
+  assign occupancy_kept         = {1'b0, occupancy} - 4'(release_only);
+  assign occupancy_offered      = occupancy_kept + {3'd0, ~pending};
+  assign occupancy_kept_up      = 3'(occupancy_kept + 4'd1);
+  assign occupancy_kept_down    = 3'(occupancy_kept - 4'd1);
+  assign occupancy_offered_up   = 3'(occupancy_offered + 4'd1);
+  assign occupancy_offered_down = 3'(occupancy_offered - 4'd1);
+
+  assign room_if_reserve = finish_valid ? (occupancy_offered <= 4'd2) : (occupancy_kept <= 4'd2);
+  assign room_if_same    = finish_valid ? (occupancy_offered <= 4'd3) : (occupancy_kept <= 4'd3);
+  assign room_if_pop     = finish_valid ? (occupancy_offered <= 4'd4) : (occupancy_kept <= 4'd4);
+
+  assign occupancy_if_reserve = finish_valid ? occupancy_offered_up   : occupancy_kept_up;
+  assign occupancy_if_same    = finish_valid ? occupancy_offered[2:0] : occupancy_kept[2:0];
+  assign occupancy_if_pop     = finish_valid ? occupancy_offered_down : occupancy_kept_down;
 
   always_comb begin
     case ({reserve, pop})
-      2'b10:   room_next = room_if_reserve;
-      2'b01:   room_next = room_if_pop;
-      default: room_next = room_if_same;
+      2'b10: begin
+        room_next      = room_if_reserve;
+        occupancy_next = occupancy_if_reserve;
+      end
+      2'b01: begin
+        room_next      = room_if_pop;
+        occupancy_next = occupancy_if_pop;
+      end
+      default: begin
+        room_next      = room_if_same;
+        occupancy_next = occupancy_if_same;
+      end
     endcase
   end
 
@@ -75,7 +109,7 @@ module zpad_status (
       reserved  <= reserved + 2'(reserve) - 2'(release_slot);
       pending   <= (pending & ~push_finish) | finish_accept;
       valid_reg <= (count_next != 3'd0);
-      occupancy <= 3'(occupancy_base + 4'(reserve) - 4'(pop));
+      occupancy <= occupancy_next;
     end
   end
 

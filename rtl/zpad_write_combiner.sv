@@ -680,25 +680,24 @@ module zpad_write_combiner (
   assign m_axi_wlast = w_out[5] & m_axi_wvalid;
 
   // A first data beat enters the output stage only after its address was accepted.
-  // The AW ready arrives late, so it only selects between counts prepared from the
-  // register, which are kept apart from the select.
-  logic aw_transfer;
+  // The AW ready arrives late, so it only selects at the register between the next
+  // counts with and without an offered address taken. Both are kept apart, since
+  // synthesis otherwise folds the unchanged count into an enable behind the ready.
   (* keep *) logic [3:0] aw_ahead_up;
   (* keep *) logic [3:0] aw_ahead_down;
+  (* keep *) logic [3:0] aw_ahead_if_ready;
+  (* keep *) logic [3:0] aw_ahead_if_not_ready;
 
-  assign aw_transfer   = m_axi_awvalid & m_axi_awready;
-  assign aw_ahead_up   = aw_ahead + 4'd1;
-  assign aw_ahead_down = aw_ahead - 4'd1;
+  assign aw_ahead_up           = aw_ahead + 4'd1;
+  assign aw_ahead_down         = aw_ahead - 4'd1;
+  assign aw_ahead_if_not_ready = w_marked_load ? aw_ahead_down : aw_ahead;
+  assign aw_ahead_if_ready     = !m_axi_awvalid ? aw_ahead_if_not_ready : (w_marked_load ? aw_ahead : aw_ahead_up);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_ahead <= '0;
     end else begin
-      case ({aw_transfer, w_marked_load})
-        2'b10:   aw_ahead <= aw_ahead_up;
-        2'b01:   aw_ahead <= aw_ahead_down;
-        default: aw_ahead <= aw_ahead;
-      endcase
+      aw_ahead <= m_axi_awready ? aw_ahead_if_ready : aw_ahead_if_not_ready;
     end
   end
 
