@@ -145,28 +145,32 @@ module zpad_port_channel #(
   // A registered one-hot over the band buffer's entries, with the wire stage on the
   // top bit, taken from the next read pointer and count. It is copied once for each
   // 32 bits of data, so that no decoded pointer fans out across the whole width.
-  logic [PTR_WIDTH-1:0] read_ptr_next;
-  logic [PTR_WIDTH:0]   count_next;
   logic [DEPTH:0]       select_next;
   logic [WIDTH-1:0]     head_data;
 
   (* keep *) logic [GROUPS-1:0][DEPTH:0] head_copy;
 
-  always_comb begin
-    read_ptr_next = read_ptr;
-    if (load_output) begin
-      read_ptr_next = (read_ptr == PTR_WIDTH'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-    end
-  end
 
-  assign count_next = load_output ? count_after_load : count_kept;
+  // The next select is prepared from registers for both outcomes of the load
+  // decision, which only picks one at the end, apart from the tree that takes
+  // load_output to the entries.
+  logic [PTR_WIDTH-1:0] read_ptr_inc;
+  (* keep *) logic [DEPTH:0] select_if_load;
+  (* keep *) logic [DEPTH:0] select_if_keep;
+  (* keep *) logic           load_select;
+
+  assign read_ptr_inc = (read_ptr == PTR_WIDTH'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      select_next[i] = (count_next != '0) && (read_ptr_next == PTR_WIDTH'(i));
+      select_if_load[i] = (count_after_load != '0) && (read_ptr_inc == PTR_WIDTH'(i));
+      select_if_keep[i] = (count_kept != '0) && (read_ptr == PTR_WIDTH'(i));
     end
-    select_next[DEPTH] = (count_next == '0);
+    select_if_load[DEPTH] = (count_after_load == '0);
+    select_if_keep[DEPTH] = (count_kept == '0);
   end
+
+  assign select_next = load_select ? select_if_load : select_if_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,6 +196,49 @@ module zpad_port_channel #(
     assign head_data[LOW +: BITS] = selected;
   end
 
+  // HEAD MARK
+  // The head's mark bit is registered from the next head as well, so that the load
+  // decision starts at a register and not behind the head select. The next head is
+  // the wire stage's next item while the band buffer stays empty, and otherwise the
+  // entry at the next read pointer, which the wire stage may be writing in this cycle.
+  logic head_mark_q;
+  logic mark_next;
+
+  if (USE_MARK) begin : g_mark
+    (* keep *) logic mark_if_load;
+    (* keep *) logic mark_if_keep;
+
+    always_comb begin
+      mark_if_load = push_valid ? push_data[0] : wire_data[0];
+      mark_if_keep = mark_if_load;
+      if (!select_if_load[DEPTH]) begin
+        mark_if_load = 1'b0;
+        for (int i = 0; i < DEPTH; i++) begin
+          if (read_ptr_inc == PTR_WIDTH'(i)) begin
+            mark_if_load = (wire_valid && (write_ptr == PTR_WIDTH'(i))) ? wire_data[0] : buffer[i][0];
+          end
+        end
+      end
+      if (!select_if_keep[DEPTH]) begin
+        mark_if_keep = 1'b0;
+        for (int i = 0; i < DEPTH; i++) begin
+          if (read_ptr == PTR_WIDTH'(i)) begin
+            mark_if_keep = (wire_valid && (write_ptr == PTR_WIDTH'(i))) ? wire_data[0] : buffer[i][0];
+          end
+        end
+      end
+    end
+
+    assign mark_next = load_select ? mark_if_load : mark_if_keep;
+
+    always_ff @(posedge clk) begin
+      head_mark_q <= mark_next;
+    end
+  end else begin : g_no_mark
+    assign mark_next   = 1'b0;
+    assign head_mark_q = 1'b0;
+  end
+
   // OUTPUT STAGE
   // Two entries, one shown at the port and one spare, with a registered select. The
   // raw ready reaches only the select, the two valid flags and the returns, and an
@@ -209,11 +256,18 @@ module zpad_port_channel #(
   logic             transfer;
 
   assign head_valid    = ~buffer_empty | wire_valid;
-  assign head_mark     = USE_MARK & head_data[0];
+  assign head_mark     = USE_MARK & head_mark_q;
   assign head_loadable = head_valid & (~head_mark | gate_open);
   assign load_output   = head_loadable & ~(output_valid & spare_valid);
+  assign load_select   = head_valid & (~head_mark | gate_open) & ~(output_valid & spare_valid);
   assign load_target   = output_valid ? ~shown : shown;
-  assign marked_load   = load_output & head_mark;
+
+  // The marked load is written out from registers, apart from load_output and the
+  // tree that takes that to both entries, since it closes the W gate count's loop.
+  (* keep *) logic marked_load_direct;
+
+  assign marked_load_direct = head_valid & head_mark & gate_open & ~(output_valid & spare_valid);
+  assign marked_load        = marked_load_direct;
 
   // The port-level valid gates the transfer only at the port itself. Inside, the reset
   // that follows two cycles later clears whatever a cycle with the port held low did.
@@ -297,6 +351,16 @@ module zpad_port_channel #(
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) $onehot(head_copy[g]));
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
                      head_copy[g] == ((DEPTH+1)'(1) << (buffer_empty ? (PTR_WIDTH+1)'(DEPTH) : {1'b0, read_ptr})));
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
+                   marked_load == (load_output & head_mark));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) load_select == load_output);
+
+  // The registered mark is the head's own mark bit whenever there is a head.
+  if (USE_MARK) begin : g_mark_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
+                     head_valid |-> (head_mark_q == head_data[0]));
   end
 
   // An offered item stays offered and unchanged until the port takes it.

@@ -618,6 +618,7 @@ module zpad_write_combiner (
   logic         w_accepted;
   logic [4:0]   w_accepted_tag;
   logic [3:0]   aw_ahead;          // addresses accepted before their first data beat
+  logic         aw_nonzero;        // aw_ahead != 0
   logic [43:0]  aw_out;
   logic [581:0] w_out;
 
@@ -666,7 +667,7 @@ module zpad_write_combiner (
     .out_valid        (m_axi_wvalid),
     .out_data         (w_out),
     .out_ready        (m_axi_wready),
-    .gate_open        (aw_ahead != 4'd0),
+    .gate_open        (aw_nonzero),
     .marked_load      (w_marked_load),
     .accepted         (w_accepted),
     .accepted_tag     (w_accepted_tag)
@@ -700,6 +701,25 @@ module zpad_write_combiner (
       aw_ahead <= m_axi_awready ? aw_ahead_if_ready : aw_ahead_if_not_ready;
     end
   end
+
+  // The W gate opens on a register of its own, loaded alike from both outcomes, so
+  // that the count's comparison with zero stays off the loop through the W channel's
+  // load decision.
+  (* keep *) logic nonzero_if_ready;
+  (* keep *) logic nonzero_if_not_ready;
+
+  assign nonzero_if_ready     = (aw_ahead_if_ready != 4'd0);
+  assign nonzero_if_not_ready = (aw_ahead_if_not_ready != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_nonzero <= 1'b0;
+    end else begin
+      aw_nonzero <= m_axi_awready ? nonzero_if_ready : nonzero_if_not_ready;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) aw_nonzero == (aw_ahead != 4'd0));
 
   assign free_valid = w_accepted && w_accepted_tag[1];
   assign free_count = w_accepted_tag[4:2];
