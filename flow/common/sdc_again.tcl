@@ -9,5 +9,9 @@ set ::clock_tree_built 1
 set here [pwd]
 cd $::env(FLOW_ROOT)
 source $::env(FLOW_SDC)
+# The repair after the tree may read a file of its own on top.
+if { [info exists ::env(FLOW_HOLD_SDC)] && $::env(FLOW_HOLD_SDC) ne "" } {
+  source $::env(FLOW_HOLD_SDC)
+}
 cd $here
 set_propagated_clock [all_clocks]

@@ -98,7 +98,10 @@ export FLOW_ROOT              = $(PROJECT_DIR)
 # alone, and with 10 ps the shift paths between scan neighbours took over
 # 5,000 hold buffers.
 export HOLD_SLACK_MARGIN      = 4
-export FLOW_HOLD_MARGIN       = 4
+# The repair on the routed design keeps 8 ps: with 4 ps it left 16 frame port
+# inputs 0.6 ps short of hold at FF in sign-off's extraction, once the tree's
+# repair no longer mends the inputs in full (constraints/zpad_top_cts_hold.sdc).
+export FLOW_HOLD_MARGIN       = 8
 export SETUP_SLACK_MARGIN     = 0
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/common/sdc_again.tcl
 # The repair after global routing buffered 15,700 nets at once and left the

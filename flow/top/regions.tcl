@@ -135,10 +135,54 @@ proc feeds_registers {inst registers} {
 }
 
 # The gates that drive the given gates, back to registers, that are not taken yet.
+# A gate that also drives cells outside the group stays out of it: one
+# inverter that fed both the status logic at the mouth and a register's own
+# load select in the hub pulled that register's feedback 210 um to the mouth
+# and back.
+proc drives_only {inst inside} {
+  foreach pin [$inst getITerms] {
+    if { [$pin isSpecial] || ![$pin isOutputSignal] || [$pin getNet] == "NULL" } {
+      continue
+    }
+    foreach other [[$pin getNet] getITerms] {
+      if { $other != $pin && ![dict exists $inside [$other getInst]] } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# A gate whose only input comes from a register of the group goes with it,
+# whatever it drives: the inverter that gives a scan flop's true output feeds
+# that flop's own load select as well as the logic beyond.
+proc follows_register {inst inside} {
+  set inputs {}
+  foreach pin [$inst getITerms] {
+    if { ![$pin isSpecial] && [$pin isInputSignal] && [$pin getNet] != "NULL" } {
+      lappend inputs [$pin getNet]
+    }
+  }
+  if { [llength $inputs] != 1 } {
+    return 0
+  }
+  foreach other [[lindex $inputs 0] getITerms] {
+    if { [$other isOutputSignal] } {
+      set driver [$other getInst]
+      return [expr {[is_register $driver] && [dict exists $inside $driver]}]
+    }
+  }
+  return 0
+}
+
 proc fanin_gates {cells taken} {
   set seen [dict create]
   foreach inst $taken {
     dict set seen $inst 1
+  }
+  set inside [dict create]
+  foreach inst $cells {
+    dict set inside $inst 1
   }
   set found {}
   set frontier [lmap inst $cells { expr {[is_register $inst] ? [continue] : $inst} }]
@@ -152,10 +196,12 @@ proc fanin_gates {cells taken} {
         foreach other [[$pin getNet] getITerms] {
           set driver [$other getInst]
           if { ![$other isOutputSignal] || ![is_movable_cell $driver] || [is_register $driver] \
-            || [dict exists $seen $driver] } {
+            || [dict exists $seen $driver] \
+            || !([drives_only $driver $inside] || [follows_register $driver $inside]) } {
             continue
           }
           dict set seen $driver 1
+          dict set inside $driver 1
           lappend found $driver
           lappend next $driver
         }
@@ -169,11 +215,15 @@ proc fanin_gates {cells taken} {
 # The placer closes a region to every cell outside its group, so every logic
 # cell joins one, and the regions are released after global placement for the
 # repair and clock buffers.
+# A region of several boxes is given as a list of boxes.
 proc make_fence {block name box members} {
   set region [odb::dbRegion_create $block $name]
-  lassign $box llx lly urx ury
-  odb::dbBox_create $region [ord::microns_to_dbu $llx] [ord::microns_to_dbu $lly] \
-    [ord::microns_to_dbu $urx] [ord::microns_to_dbu $ury]
+  set boxes [expr {[llength [lindex $box 0]] == 4 ? $box : [list $box]}]
+  foreach part $boxes {
+    lassign $part llx lly urx ury
+    odb::dbBox_create $region [ord::microns_to_dbu $llx] [ord::microns_to_dbu $lly] \
+      [ord::microns_to_dbu $urx] [ord::microns_to_dbu $ury]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst [lsort -unique $members] {
     $group addInst $inst
@@ -231,9 +281,88 @@ set channel_cells [lmap inst [lsort -unique $channel_cells] {
   expr {[lsearch -sorted -exact $taken $inst] >= 0 ? [continue] : $inst}
 }]
 
+# NAMED REGISTERS
+# Two register groups are found by name, since no port leads to them.
+proc registers_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $pattern [string map {\\ {}} [$inst getName]]] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# The single-fanout gate that drives each given register's D pin, if any: the
+# load enable's select.
+proc data_gates {registers} {
+  set found {}
+  foreach inst $registers {
+    set pin [$inst findITerm D]
+    if { $pin == "NULL" || [$pin getNet] == "NULL" } {
+      continue
+    }
+    set net [$pin getNet]
+    if { [llength [$net getITerms]] != 2 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      if { [$other isOutputSignal] && [is_movable_cell $driver] && ![is_register $driver] } {
+        lappend found $driver
+      }
+    }
+  }
+  return $found
+}
+
+# The south slices' fill pins lie on their far side from the band, and the
+# placer, by wire length, puts their fill registers at those pins, about 255 um
+# from the band register. The band's wire into a fill register has the cycle
+# less the register's setup, while the wire from the register to the slice has
+# about 87 ps more (the slice's view has a negative setup at fill_data), so
+# these registers sit near the south slices' inner corners instead, about 170 um
+# from the band and 80 um from the pins.
+set south_fill(1) [registers_named {u_fill_broadcast.g_fill\[1\].value*}]
+set south_fill(3) [registers_named {u_fill_broadcast.g_fill\[3\].value*}]
+
+# The four fill registers' clock gates take their enables from the band
+# register's id and valid, and sit with it in the band: away from it, one
+# gate's enable ran 250 um through slew buffers, while the gated clock is
+# buffered by the tree.
+set fill_gates [registers_named {u_fill_broadcast.g_fill\[?\].u_gate*}]
+if { [llength $fill_gates] != 4 } {
+  utl::error FLW 744 "Found [llength $fill_gates] fill clock gates, expected 4."
+}
+
+# The command parser's shadow register takes its load enable from the checks
+# of the beat in the input register at the channel mouth, and it feeds the
+# active register and one copy for each slice, which pull it across the spine.
+# It stays at the spine's west edge, where the channel from the mouth enters.
+set shadow_cells [registers_named {u_cmd_parser.shadow*}]
+lappend shadow_cells {*}[data_gates $shadow_cells]
+
+set named_cells [lsort -unique [concat $south_fill(1) $south_fill(3) $shadow_cells]]
+foreach group {1 3} {
+  if { [llength $south_fill($group)] < 320 } {
+    utl::error FLW 742 "Only [llength $south_fill($group)] cells of fill register $group were found."
+  }
+}
+if { [llength $shadow_cells] < 427 } {
+  utl::error FLW 743 "Only [llength $shadow_cells] cells of the shadow register were found."
+}
+foreach name {band_cells mouth_cells channel_cells} {
+  set $name [lmap inst [set $name] {
+    expr {[lsearch -sorted -exact $named_cells $inst] >= 0 ? [continue] : $inst}
+  }]
+}
+set band_cells [lsort -unique [concat $band_cells $fill_gates]]
+set mouth_cells [lmap inst $mouth_cells { expr {[lsearch -exact $fill_gates $inst] >= 0 ? [continue] : $inst} }]
+set channel_cells [lmap inst $channel_cells { expr {[lsearch -exact $fill_gates $inst] >= 0 ? [continue] : $inst} }]
+
 # HUB
 set hub_cells {}
-set taken [lsort -unique [concat $band_cells $mouth_cells $channel_cells]]
+set taken [lsort -unique [concat $band_cells $mouth_cells $channel_cells $named_cells]]
 foreach inst [$block getInsts] {
   if { [is_movable_cell $inst] && [lsearch -sorted -exact $taken $inst] < 0 } {
     lappend hub_cells $inst
@@ -254,4 +383,24 @@ set north_y [dict get $geometry north_y]
 set mouth_x [snap_up $::env(CHANNEL_MOUTH_UM) [dict get $geometry site_width]]
 make_fence $block channel_mouth [list 0.0 $slice_height $mouth_x $north_y] $mouth_cells
 make_fence $block west_channel [list $mouth_x $slice_height $slice_width $north_y] $channel_cells
-make_fence $block hub [list $slice_width 0.0 [dict get $geometry east_x] $band_y] $hub_cells
+# The named groups take small boxes at the spine's edges (their first 3.2 um
+# have no rows), at 50 to 60% density, and the hub takes the rest of the spine around them.
+set row_height [dict get $geometry row_height]
+set site_width [dict get $geometry site_width]
+set east_x [dict get $geometry east_x]
+set fill_top [snap_down [expr {$slice_height - 20.0}] $row_height]
+set fill_bottom [snap_down [expr {$fill_top - 18.0}] $row_height]
+set fill_west [expr {$slice_width + [snap_up 16.0 $site_width]}]
+set fill_east [expr {$east_x - [snap_up 16.0 $site_width]}]
+set shadow_bottom [snap_down [expr {$slice_height - 16.0}] $row_height]
+set shadow_top [snap_up [expr {$slice_height + 8.0}] $row_height]
+set shadow_east [expr {$slice_width + [snap_up 20.0 $site_width]}]
+make_fence $block hub [list \
+  [list $slice_width 0.0 $east_x $fill_bottom] \
+  [list $fill_west $fill_bottom $fill_east $fill_top] \
+  [list $slice_width $fill_top $east_x $shadow_bottom] \
+  [list $shadow_east $shadow_bottom $east_x $shadow_top] \
+  [list $slice_width $shadow_top $east_x $band_y]] $hub_cells
+make_fence $block south_fill_west [list $slice_width $fill_bottom $fill_west $fill_top] $south_fill(1)
+make_fence $block south_fill_east [list $fill_east $fill_bottom $east_x $fill_top] $south_fill(3)
+make_fence $block parser_shadow [list $slice_width $shadow_bottom $shadow_east $shadow_top] $shadow_cells
