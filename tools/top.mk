@@ -54,7 +54,7 @@ place-top:
 # Each stage after placement starts from the saved database of the one before.
 cts-top:
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) -o $(TOP_RESULTS)/3_place.odb -o $(TOP_RESULTS)/3_place.sdc cts
+	FLOW_HOLD_SDC=$(CURDIR)/constraints/zpad_top_cts_hold.sdc $(TOP_ORFS) -o $(TOP_RESULTS)/3_place.odb -o $(TOP_RESULTS)/3_place.sdc cts
 	ODB_FILE=$(TOP_RESULTS)/4_cts.odb DEF_FILE=$(TOP_RESULTS)/4_cts.def $(TOP_TO_DEF)
 
 grt-top:
