@@ -27,7 +27,14 @@ closure_02 (S)    top    routed   -66.7     -0.31     +1.4      0         172,27
 signoff_slice_03  slice  routed   +15.3     0.00      +8.0      0         33,376      fa6bd30
 signoff_top_03    top    routed   -30.1     -0.25     +2.5      0         172,273     fa6bd30
 flat_03           both   routed   -31.9     -0.86     +3.1      n/a       n/a         fa6bd30
+closure_03 (T)    top    routed   -59.2     -1.63     +3.4      0         172,273     branch
+closure_03 (V)    top    routed   -61.0     -1.39     -0.6      0         172,273     branch
+closure_03 (W)    top    routed   -71.3     -0.87     +4.5      0         172,273     branch
 ================  =====  =======  ========  ========  ========  ========  ==========  =======
+
+The ``closure_03`` rows were laid out from working copies of the branch
+``closure-03`` (commits 986577f to 789259f), not merged; their record says
+which changes each run held.
 
 The runs of record (``signoff_*_03``) come from ``make signoff`` in a clean
 checkout, with 12 threads for the layouts; CI runs both

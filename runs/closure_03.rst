@@ -1,0 +1,138 @@
+Closure 03: the top's setup, third attempt
+==========================================
+
+Working runs of the top, T to X, each laid out at 12 threads on the slice of
+``signoff_slice_03.rst`` (its views as ``make signoff`` wrote them) and read
+with ``signoff run --only slack,electrical`` into a folder of its own. None of
+the figures here is from a whole sign-off run; those are in the records of
+``make signoff``. Each row names its run.
+
+The changes stand on the branch ``closure-03`` (commits 986577f to 789259f,
+the last three written during these runs), not on the main line: the
+coverage, mutants and equivalence of their RTL were not run, and no
+``make signoff`` was run on them. The runs were laid out from working copies
+between those commits, as each section says. The main line and its runs of
+record stay at commit fa6bd30's design.
+
+Changes
+-------
+
+Against the design of ``signoff_top_03`` (commit fa6bd30):
+
+- RTL, for that run's misses: a copy of the slices' configuration for each
+  slice, a one-hot dispatcher state, the status occupancy chosen at its end,
+  ``m_axi_awready`` only at the last select of the W gate's address count
+  (all from Closure 02), and, new here, the W channel's head mark bit held in
+  a register of its own, loaded from the next head, so that the load
+  decision starts at a register and not behind the head select (an
+  assertion checks it against the head's bit; a copy of the RTL with the
+  next head read wrongly fails it in the ``backpressure`` run).
+- Placement: the south slices' fill registers sit in two small regions near
+  the south slices' inner corners (about 170 um from the band register and
+  80 um from their pins, where the placer had put them at the pins, 255 um
+  from the band), and the command parser's shadow register in one at the
+  spine's west edge, where the channel from the command port enters, so
+  that the four configuration copies do not pull it away from its load
+  enable.
+- The flow's constraints keep 30 ps in hand at every output, for the flat
+  reference (Flat timing 03).
+
+Run T
+-----
+
+The configuration, the south fill registers and the W channel's mark bit no
+longer miss. Two new classes came up, and the input ports got worse:
+
+- ``u_cmd_parser.event_word`` and ``u_status.pending_word`` into
+  themselves (-59.2 and -50.6 ps): one inverter of the register's output fed
+  both the stream logic at the channel mouth and the register's own load
+  select in the spine, and the mouth's region took it, so the loop ran
+  210 um to the mouth and back. The mouth region now takes only gates whose
+  every load is in it.
+- Inputs: 220 of the 225 ends at the frame port's capture registers that
+  missed setup at SS kept over
+  10 ps of hold slack at FF (15 ps on average). ``m_axi_rdata[357]`` into
+  ``band_data[225]``: five hold buffers, setup -10.8 ps, hold +63.8 ps at SS
+  and +18.3 ps at FF. The repair after the tree reads hold from estimated
+  wires and over-mended the inputs; each buffer that gives 10 ps at FF takes
+  about 22 ps at SS.
+
+Run U
+-----
+
+Run T with the mouth rule. The loops are gone (the tree's repair still
+over-mended the inputs, since run U's tree step ran before the next change).
+Worst -71.8 ps, ``m_axi_awready`` into ``aw_ahead``, with three hold
+buffers; the timing reference of the port budgets moved to a register 28 ps
+later than run 03's.
+
+Run V
+-----
+
+Run U's placement, with the repair after the tree reading the inputs'
+minimum delays 10 ps later (``constraints/zpad_top_cts_hold.sdc``), so that
+the routed repair, on extracted wires and the plain constraints, adds the
+last hold buffers. The ends from a port that miss setup fell from 290 to 114, but 16
+frame port inputs ended 0.6 ps short of hold at FF, and the W gate's count
+into itself missed by -61.0 ps: its comparison with zero, the W channel's
+load decision and the next count's select, eleven cells deep. The routed
+repair now keeps 8 ps of hold, and the count's comparison with zero is a
+register of its own (an assertion checks it).
+
+Run W
+-----
+
+Run V with the registered comparison and an 8 ps hold margin in the routed
+repair, placed and routed anew. Hold is met at every corner (+4.5 ps at FF),
+and only 4 ends from a port miss (``m_axi_awready`` into ``aw_ahead``,
+-1.8 ps); the reference is ``g_fill[3].value[77]``. The 28 misses are now
+logic within the top:
+
+- ``band_id`` into the clock gate of ``g_fill[2]`` (-71.3 ps): the band
+  register's id lies between the north fill gates and the south fill
+  regions, and the enable runs 250 um through slew buffers to a gate whose
+  clock arrives about 135 ps ahead of the registers.
+- The AR channel's count into its head select copies (-48.8 ps, 20 ends):
+  the next select waits for the load decision after the buffer tree that
+  takes it to every entry, and then for the count's adders.
+- ``aw_nonzero`` into the W channel's head mark (-36.9 ps): the same load
+  decision ahead of the next head's pointer.
+- ``u_cmd_parser.beat_data`` into itself (-35.6 ps): the mouth rule of run
+  U left the inverter that gives the register's true output in the hub, so
+  its load select's loop crossed the channel twice.
+
+Written after run W, in the RTL: the next head select and the next mark bit
+prepared from registers for both outcomes of the load decision, which picks
+at the end from a copy of its own (assertions check the copy and the
+select). In the placement: the four fill clock gates in the band with the
+band register, and a register's output inverter kept with that register in
+the mouth's region. The unit benches, the simulator's twelve runs and the
+four-state run pass on that RTL; its layout is run X below.
+
+Where the inputs stand
+----------------------
+
+The frame port's inputs have 438 ps outside, and the port budgets count from
+a register near the mean clock arrival, whose path is derated late while the
+capturing register's is derated early. At the top the tree is about 410 ps
+deep at SS, since it is balanced to the slices' own trees, so the 5% derate
+alone costs about 40 ps on every input, and hold at FF, where the capturing
+register runs 10 to 16 ps later against the reference than at SS, asks 40 to
+55 ps of minimum delay. A port-to-register path with no logic then has about
+145 ps at SS for its buffer and the hold buffers; in runs T to V it missed by
+11 to 21 ps, and in run W, with the last hold buffers added on extracted
+wires, such paths met. The register that sign-off takes as the reference changes from
+run to run (run 03: 409.7 ps late arrival at SS; T 420.5; U 438.4; V 437.4),
+and so does every input's slack with it.
+
+=====================  ==============  ==========  ==========  ==========  ==========
+Figure                 signoff_top_03  Run T       Run U       Run V       Run W
+=====================  ==============  ==========  ==========  ==========  ==========
+Setup, func SS         -30.1 ps,       -59.2 ps,   -71.8 ps,   -61.0 ps,   -71.3 ps,
+                       27 ends         267 ends    323 ends    122 ends    28 ends
+Hold, func FF          +2.5 ps         +3.4 ps     -0.3 ps,    -0.6 ps,    +4.5 ps
+                                                   3 ends      16 ends
+Ends from a port that  10              226         290         114         4
+miss setup
+Global route overflow  6,655           4,301       5,239       5,090       3,401
+=====================  ==============  ==========  ==========  ==========  ==========
