@@ -30,6 +30,7 @@ flat_03           both   routed   -31.9     -0.86     +3.1      n/a       n/a   
 closure_03 (T)    top    routed   -59.2     -1.63     +3.4      0         172,273     branch
 closure_03 (V)    top    routed   -61.0     -1.39     -0.6      0         172,273     branch
 closure_03 (W)    top    routed   -71.3     -0.87     +4.5      0         172,273     branch
+closure_03 (X)    top    routed   -23.4     -0.38     -0.2      not read  172,273     789259f
 ================  =====  =======  ========  ========  ========  ========  ==========  =======
 
 The ``closure_03`` rows were laid out from working copies of the branch

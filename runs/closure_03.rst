@@ -109,6 +109,30 @@ band register, and a register's output inverter kept with that register in
 the mouth's region. The unit benches, the simulator's twelve runs and the
 four-state run pass on that RTL; its layout is run X below.
 
+Run X
+-----
+
+Run W's changes with those written after it, that is the branch's last
+commit 789259f, placed and routed anew. Setup -23.4 ps on 32 ends (0.378 ns
+in all), the best of the top's layouts so far; hold misses by 0.2 ps at FF on
+one end (``m_axi_awready`` into ``aw_ahead[2]``), and global route ended with
+an overflow of 5,133. The reference is ``u_cmd_parser.active[224]``. By
+cause:
+
+- ``m_axi_wready`` into the W channel's select copies, select and spare
+  flag (19 ends, -23.4 ps), and ``m_axi_awready`` into the AW channel's
+  valid and select copies (-21.3 and -16.4 ps): the ready inputs, with their
+  hold buffers, into the output stage.
+- The write combiner's row buffer read index into a pair's write data
+  (-20.6 ps), its address pipeline's face offset (-13.4 ps, 3 ends), its
+  beat count into the row buffers' ready and count (-10.3 and -6.5 ps), and
+  the W wire stage's valid into the head mark (-8.3 ps).
+
+The band_id, AR head select, parser loop and W gate misses of run W are
+gone. Not done: the coverage, mutants and equivalence of the branch's RTL,
+the flat timing of this layout, and a ``make signoff`` from a clean checkout
+of the branch.
+
 Where the inputs stand
 ----------------------
 
@@ -125,14 +149,14 @@ wires, such paths met. The register that sign-off takes as the reference changes
 run to run (run 03: 409.7 ps late arrival at SS; T 420.5; U 438.4; V 437.4),
 and so does every input's slack with it.
 
-=====================  ==============  ==========  ==========  ==========  ==========
-Figure                 signoff_top_03  Run T       Run U       Run V       Run W
-=====================  ==============  ==========  ==========  ==========  ==========
-Setup, func SS         -30.1 ps,       -59.2 ps,   -71.8 ps,   -61.0 ps,   -71.3 ps,
-                       27 ends         267 ends    323 ends    122 ends    28 ends
-Hold, func FF          +2.5 ps         +3.4 ps     -0.3 ps,    -0.6 ps,    +4.5 ps
-                                                   3 ends      16 ends
-Ends from a port that  10              226         290         114         4
+=====================  ==============  ==========  ==========  ==========  ==========  ==========
+Figure                 signoff_top_03  Run T       Run U       Run V       Run W       Run X
+=====================  ==============  ==========  ==========  ==========  ==========  ==========
+Setup, func SS         -30.1 ps,       -59.2 ps,   -71.8 ps,   -61.0 ps,   -71.3 ps,   -23.4 ps,
+                       27 ends         267 ends    323 ends    122 ends    28 ends     32 ends
+Hold, func FF          +2.5 ps         +3.4 ps     -0.3 ps,    -0.6 ps,    +4.5 ps     -0.2 ps,
+                                                   3 ends      16 ends                 1 end
+Ends from a port that  10              226         290         114         4           22
 miss setup
-Global route overflow  6,655           4,301       5,239       5,090       3,401
-=====================  ==============  ==========  ==========  ==========  ==========
+Global route overflow  6,655           4,301       5,239       5,090       3,401       5,133
+=====================  ==============  ==========  ==========  ==========  ==========  ==========
