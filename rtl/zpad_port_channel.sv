@@ -273,15 +273,29 @@ module zpad_port_channel #(
   // that follows two cycles later clears whatever a cycle with the port held low did.
   assign transfer = output_valid & out_ready;
 
+  // Each register that the raw ready reaches takes one of two next values, both
+  // prepared without the ready, which then only selects between them at the end.
+  (* keep *) logic output_valid_if_ready;
+  (* keep *) logic output_valid_if_wait;
+  (* keep *) logic spare_valid_if_ready;
+  (* keep *) logic spare_valid_if_wait;
+  (* keep *) logic shown_if_ready;
+
+  assign output_valid_if_ready = load_output | (output_valid & spare_valid);
+  assign output_valid_if_wait  = load_output | output_valid;
+  assign spare_valid_if_ready  = ~output_valid & (spare_valid | (load_output & output_valid));
+  assign spare_valid_if_wait   = spare_valid | (load_output & output_valid);
+  assign shown_if_ready        = shown ^ output_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
       spare_valid  <= 1'b0;
       shown        <= 1'b0;
     end else begin
-      output_valid <= load_output | (transfer ? spare_valid : output_valid);
-      spare_valid  <= ~transfer & (spare_valid | (load_output & output_valid));
-      shown        <= shown ^ transfer;
+      output_valid <= out_ready ? output_valid_if_ready : output_valid_if_wait;
+      spare_valid  <= out_ready ? spare_valid_if_ready  : spare_valid_if_wait;
+      shown        <= out_ready ? shown_if_ready        : shown;
     end
   end
 
@@ -302,12 +316,15 @@ module zpad_port_channel #(
   // the band cannot drive the whole width within the port budget. The copies are
   // kept apart from each other and from the control select.
   (* keep *) logic [GROUPS-1:0] shown_copy;
+  (* keep *) logic [GROUPS-1:0] shown_copy_if_ready;
+
+  assign shown_copy_if_ready = shown_copy ^ {GROUPS{output_valid}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shown_copy <= '0;
     end else begin
-      shown_copy <= shown_copy ^ {GROUPS{transfer}};
+      shown_copy <= out_ready ? shown_copy_if_ready : shown_copy;
     end
   end
 

@@ -48,7 +48,8 @@ module zpad_write_combiner (
   for (genvar s = 0; s < 4; s++) begin : g_row_buffer
     zpad_skid_buffer #(
       .WIDTH      (169),
-      .CLOCK_GATE (1'b1)
+      .CLOCK_GATE (1'b1),
+      .COPY_WIDTH (32)
     ) u_buffer (
       .clk       (clk),
       .rst_n     (rst_n),
