@@ -63,8 +63,19 @@ grt-top:
 	ODB_FILE=$(TOP_RESULTS)/5_1_grt.odb DEF_FILE=$(TOP_RESULTS)/5_1_grt.def $(TOP_TO_DEF)
 
 route-top:
-	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc route
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/5_route_pre_eco.odb $(TOP_RESULTS)/6_*
+	FLOW_HOLD_SDC=$(CURDIR)/constraints/zpad_top_route_hold.sdc $(TOP_ORFS) -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc route
+	ODB_FILE=$(TOP_RESULTS)/5_route.odb DEF_FILE=$(TOP_RESULTS)/5_route.def $(TOP_TO_DEF)
+
+# The sizing ECO starts from the router's database each time it runs, and
+# writes the one that the last stage reads.
+TOP_ECO_MARGIN ?= 8
+eco-top:
+	rm -f $(TOP_RESULTS)/6_*
+	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
+	TOP_ECO_INPUT=5_route_pre_eco.odb TOP_ECO_MARGIN=$(TOP_ECO_MARGIN) $(TOP_ORFS) \
+	  RUN_SCRIPT=$(CURDIR)/tools/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	grep -q '^ECO: follow_edits' $(TOP_BUILD)/logs/asap7/zpad_top/base/5_4_eco.log
 	ODB_FILE=$(TOP_RESULTS)/5_route.odb DEF_FILE=$(TOP_RESULTS)/5_route.def $(TOP_TO_DEF)
 
 final-top:
@@ -72,7 +83,7 @@ final-top:
 	$(TOP_ORFS) -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
 	test -s $(TOP_RESULTS)/6_final.gds
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top
 
 # CHECKS AND VIEWS OF THE PLACED TOP
 TOP_PLACED_DEF = $(TOP_RESULTS)/3_place.def

@@ -1,0 +1,107 @@
+# SIZING ECO ON THE ROUTED TOP
+# The routed repair prices most nets with quick estimates, and on the top's
+# long wires behind small buffers these read up to 35 ps early (run Y1 of
+# Closure 03: beat_data[62] into the enable of the staging clock gate g_stage[7],
+# +13.0 ps on the repair's estimate, -14.9 ps on exact extraction, -22.5 ps at
+# sign-off). This stage times the routed design on exact extraction, gives the
+# cells of each internal path that misses, or meets by less than the margin, a
+# stronger cell of the same function and threshold voltage where that gains
+# slack at its end without losing any in total, and routes and extracts the
+# changed nets again. Paths from input ports are left alone, since a faster
+# cell there takes hold slack at FF.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(TOP_ECO_INPUT) 5_route.sdc
+source $::env(FLOW_ROOT)/flow/common/sdc_again.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_ROOT)/flow/common/cut_resistance.tcl
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set margin $::env(TOP_ECO_MARGIN)
+set dont_use_patterns $::env(DONT_USE_CELLS)
+
+follow_edits
+extract_parasitics -for_timing -exact -ext_model_file $rules
+
+proc eco_usable {name} {
+  foreach pattern $::dont_use_patterns {
+    if {[string match $pattern $name]} { return 0 }
+  }
+  return 1
+}
+
+# Stronger cells of the same function and threshold voltage, weakest first.
+proc eco_stronger {cell_name} {
+  if {![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $cell_name -> base drive fast vt]} {
+    return {}
+  }
+  set found {}
+  foreach lib_cell [get_lib_cells */${base}x*_$vt] {
+    set other [get_name $lib_cell]
+    if {![regexp "^${base}x(\[0-9\]+)(f?)_${vt}\$" $other -> other_drive other_fast]} continue
+    if {$other_drive <= $drive || ![eco_usable $other]} continue
+    lappend found [list $other_drive $other]
+  }
+  return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
+}
+
+proc eco_end_slack {pin} {
+  set ends [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1 -group_path_count 1]
+  if {![llength $ends]} { return 1e9 }
+  return [get_property [lindex $ends 0] slack]
+}
+
+proc eco_tns {} { sta::total_negative_slack_cmd max }
+
+set changed 0
+set tried 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+  set gained 0
+  foreach end $ends {
+    set start [get_property $end startpoint]
+    set stop [get_property $end endpoint]
+    if {[get_property $start is_port] || [get_property $stop is_port]} continue
+    set stop_inst [get_property $stop instance]
+    if {[get_property $stop_inst is_hierarchical] || [[[sta::sta_to_db_inst $stop_inst] getMaster] isBlock]} continue
+    set stop_name [get_full_name $stop]
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_property $pin instance]
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {[$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock]} continue
+      set cell [get_property $inst ref_name]
+      if {[string match *DFF* $cell] || [string match ICG* $cell] || [string match SDF* $cell]} continue
+      set before [eco_end_slack $stop_name]
+      if {$before >= $margin} break
+      set tns_before [eco_tns]
+      set best $cell
+      set best_slack $before
+      foreach candidate [eco_stronger $cell] {
+        incr tried
+        replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+        set after [eco_end_slack $stop_name]
+        if {$after > $best_slack + 0.5 && [eco_tns] >= $tns_before - 0.5} {
+          set best $candidate
+          set best_slack $after
+        }
+      }
+      replace_cell $inst [lindex [get_lib_cells */$best] 0]
+      if {$best ne $cell} {
+        incr changed
+        set gained 1
+        puts "ECO: [get_full_name $inst] $cell -> $best, [format %.1f $before] to [format %.1f $best_slack] ps at $stop_name"
+      }
+    }
+  }
+  puts "ECO: round $round, [llength $ends] ends within $margin ps, $changed cells changed so far, $tried tries"
+  if {!$gained} break
+}
+
+set result [follow_edits -detailed -extract_args "-exact -ext_model_file $rules"]
+puts "ECO: follow_edits $result"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $::env(RESULTS_DIR)/5_route.odb
