@@ -274,7 +274,7 @@ early-top:
 TEST_STEPS := model-test ir-path-test formal-footprint formal-footprint-fault unit-datapath slice-unit unit-top bench-slice bench-top bench-sim-faults \
               place-slice check-floorplan-slice check-floorplan-faults early-slice final-slice \
               views-slice equiv-slice synth-top floorplan-top place-top check-floorplan-top measure-top \
-              early-top cts-top grt-top route-top final-top equiv-top measure-final \
+              early-top cts-top grt-top route-top eco-top final-top equiv-top measure-final \
               scan-slice scan-faults
 
 .PHONY: test
@@ -297,7 +297,7 @@ test:
 # flat timing in both modes at both corners, the scan shift of every chain,
 # the four-state run, the floorplan, utilization, channel and SLVT figures.
 SIGNOFF_STEPS := final-slice views-slice signoff-slice \
-                 synth-top floorplan-top place-top cts-top grt-top route-top final-top signoff-top \
+                 synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top signoff-top \
                  flat-timing scan-slice scan-top xcheck check-floorplan-slice check-floorplan-top measure-final
 
 .PHONY: signoff signoff-slice signoff-top
