@@ -101,6 +101,17 @@ for {set round 1} {$round <= 3} {incr round} {
 
 set result [follow_edits -detailed -extract_args "-exact -ext_model_file $rules"]
 puts "ECO: follow_edits $result"
+
+# The edits take the fillers out of the rows, and without them the n-wells
+# between cells reach no tap; the rows are filled again.
+filler_placement $::env(FILL_CELLS)
+check_placement
+set fillers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fillers }
+}
+puts "ECO: $fillers fillers in the rows"
+if {$fillers == 0} { error "ECO: no fillers in the rows after the edits" }
 report_worst_slack -max
 report_worst_slack -min
 report_tns
