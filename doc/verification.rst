@@ -128,6 +128,40 @@ the block's assertions off until its first reset has passed the
 synchronizers, so that gate simulation may start from any state. The RTL
 runs still start from zeros.
 
+Register copies
+---------------
+
+Some registers of the top are kept in copies, each loaded alike, so that no
+single register drives a wide bus or a long wire; synthesis is told to keep
+them. An RTL assertion checks each copy against the register it copies, and
+each assertion was seen to fail once, in ``make bench-sim`` on a copy of the
+RTL under ``build/`` with one copy loaded wrongly:
+
+- The output stage's select, once for each 32 bits of data
+  (``zpad_port_channel.sv``, ``shown_copy``): checked against the select;
+  a copy whose last bit toggles with the spare flag fails it in the
+  ``backpressure`` run.
+- The W channel's head mark (``head_mark_q``): checked against the head's
+  own mark bit whenever there is a head; a copy that reads the next head
+  wrongly fails it in the ``backpressure`` run.
+- The W gate's count compared with zero (``zpad_write_combiner.sv``,
+  ``aw_nonzero``): checked against the count; a copy loaded from the old
+  count fails it in the ``backpressure`` run.
+- The load decision's copy for the next head select (``load_select``):
+  checked against the load decision; a copy that ignores the spare flag
+  fails it (and the head select's own check) in the ``backpressure`` run.
+- The write combiner's row buffers' read select, once for each 32 bits
+  (``zpad_skid_buffer.sv``, ``read_copy``): checked against the read
+  select; a copy whose sixth bit toggles on a push fails it in the
+  ``workload`` run.
+
+The registers that a frame port ready reaches (the output stage's valid,
+spare flag, select and its copies) take one of two next values prepared
+without the ready, which only selects between them; the testbench's
+``backpressure`` and ``slow_id`` runs hold the ready low at random and for
+long stretches, and the equivalence of the final netlists with the RTL
+covers the selection itself.
+
 Mutants
 -------
 

@@ -31,11 +31,18 @@ closure_03 (T)    top    routed   -59.2     -1.63     +3.4      0         172,27
 closure_03 (V)    top    routed   -61.0     -1.39     -0.6      0         172,273     branch
 closure_03 (W)    top    routed   -71.3     -0.87     +4.5      0         172,273     branch
 closure_03 (X)    top    routed   -23.4     -0.38     -0.2      not read  172,273     789259f
+closure_03 (Y)    top    routed   -25.4     -0.10     -4.5      not read  172,273     working
+closure_03 (Z)    top    routed   -38.7     -0.81     +4.0      not read  172,273     working
+closure_03 (AA)   top    routed   -36.4     -0.49     +3.3      not read  172,273     working
+closure_03 (Y1)   top    routed   -22.4     -0.09     +3.2      not read  172,273     working
+closure_03 (Y1e)  top    routed   +1.0      0.00      +3.3      0         172,273     b0239ed
+                                                                (flow)
 ================  =====  =======  ========  ========  ========  ========  ==========  =======
 
-The ``closure_03`` rows were laid out from working copies of the branch
-``closure-03`` (commits 986577f to 789259f), not merged; their record says
-which changes each run held.
+The ``closure_03`` rows were laid out from working copies between commits
+986577f and b0239ed, now on the main line; their record says which changes
+each run held. Run Y1e's design and flow are commit b0239ed; its fillers were
+placed again in commit 1ed6140 (the record's stopped whole run).
 
 The runs of record (``signoff_*_03``) come from ``make signoff`` in a clean
 checkout, with 12 threads for the layouts; CI runs both

@@ -1,18 +1,18 @@
 Closure 03: the top's setup, third attempt
 ==========================================
 
-Working runs of the top, T to X, each laid out at 12 threads on the slice of
-``signoff_slice_03.rst`` (its views as ``make signoff`` wrote them) and read
-with ``signoff run --only slack,electrical`` into a folder of its own. None of
-the figures here is from a whole sign-off run; those are in the records of
-``make signoff``. Each row names its run.
+Working runs of the top, T to Y1e, each laid out at 12 threads on the slice
+of ``signoff_slice_03.rst`` (its views as ``make signoff`` wrote them) and
+read with ``signoff run --only slack,electrical`` into a folder of its own.
+None of the figures here is from a whole sign-off run; those are in the
+records of ``make signoff``. Each row names its run.
 
-The changes stand on the branch ``closure-03`` (commits 986577f to 789259f,
-the last three written during these runs), not on the main line: the
-coverage, mutants and equivalence of their RTL were not run, and no
-``make signoff`` was run on them. The runs were laid out from working copies
-between those commits, as each section says. The main line and its runs of
-record stay at commit fa6bd30's design.
+Runs T to X were laid out from working copies between commits 986577f and
+789259f, as each section says; runs Y to Y1e from working copies between
+789259f and b0239ed. Runs Z and AA carried changes that were not kept (their
+section says which). The design and flow of run Y1e are commit b0239ed,
+whose ``make signoff`` from a clean checkout is recorded in
+``signoff_top_04.rst``.
 
 Changes
 -------
@@ -133,6 +133,121 @@ gone. Not done: the coverage, mutants and equivalence of the branch's RTL,
 the flat timing of this layout, and a ``make signoff`` from a clean checkout
 of the branch.
 
+Run Y
+-----
+
+Run X's branch with three RTL changes for its misses, placed and routed anew:
+the output stage's registers that the raw ready reaches (valid, spare,
+select and its copies) take one of two next values prepared without the
+ready, which selects at the end, so that the port drives a buffer and a
+multiplexer only (it went through an AND, an inverter, a buffer and an
+AO33); the row buffers of the write combiner copy their read select once
+for each 32 bits, as the output stages do; and their count and registered
+ready are prepared for both outcomes of the pop. Assertions check the
+copies; a copy of the RTL whose sixth read select copy toggles on a push
+fails it in the ``workload`` run.
+
+Setup -25.4 ps on 14 ends (0.098 ns in all, against 0.378 ns in run X) and
+no end from a port misses setup. Hold misses by 4.5 ps at FF on 9 command
+inputs (``s_axis_cmd_tdata[10]`` into ``beat_data[10]``), which the routed
+repair saw met by 3.4 ps: the flow times both corners against one reference
+register, sign-off each corner against its own, and here they differ by
+about 8 ps at FF. Global route overflow 4,330. The reference is
+``g_pair[0].wdata_value[242]`` at SS and ``g_entry[5].value[413]`` at FF.
+By cause:
+
+- ``beat_data[62]`` into the enable of the staging clock gate
+  ``g_stage[7]`` (-25.4 ps): the opcode's compare, behind two slew buffers
+  on the wire from the channel mouth, and three AND gates, to a gate whose
+  clock arrives 129 ps ahead of the register.
+- A row buffer's read select copy into a pair's write data (-18.7 ps):
+  the row arbitration between the heads and two slew buffers on the wire to
+  the register at the combiner's SRAM.
+- The W channel's band buffer count into its output entries (-17.2 ps) and
+  the AW channel's wire stage valid into its entries (-7.2 ps): the load
+  decision and its tree to every entry.
+
+Runs Z and AA
+-------------
+
+Two changes were written for run Y's misses and tried together, and neither
+is kept: the configuration opcode decoded from the bus and registered with
+the beat, for the staging clock gate's enable (an assertion checked it; a
+copy of the RTL that decoded the wrong bits failed it in the ``commands``
+run), and the command port's inputs taken 10 ps earlier for hold by the
+repair after the tree. The routed repair also made rounds for any gain.
+
+Run Z met hold (+4.0 ps) but missed setup by -38.7 ps on 102 ends (0.81 ns
+in all): the new placement left the address pipelines' adders of the read
+arbiter and the write combiner 30 to 40 ps short
+(``u_read_arbiter.u_address.s3_face_address`` into ``out_address``), which
+met in run Y, and the AW channel's band buffer count into its valid
+(-29.8 ps). Run AA, run Z with the repair pricing 1% of the period at 20%
+of area (``set_opt_config -area_per_period 20``), met hold (+3.3 ps) and
+missed setup by -36.4 ps on 35 ends (0.49 ns), 32 of them from a port: the
+ready inputs' paths took a hold buffer and a rebuilt multiplexer, and the
+mean clock arrival, from which the port budgets count, came 38 ps later at
+SS than in run Y. The reference register of the flow's constraints, read
+on run AA's layout, stands within 1.2 ps of sign-off's at SS and FF, so the
+port budgets are read alike in both.
+
+Runs Y1 and Y2
+--------------
+
+Run Y's design and settings again, placed to the same global route (the
+databases of placement, tree and global route repeat run Y's byte for
+byte), with the routed repair reading the command port's inputs 10 ps
+earlier for hold (``constraints/zpad_top_route_hold.sdc``). Run Y1: setup
+-22.4 ps on 13 ends (0.090 ns), hold met (+3.2 ps at FF). Run Y2, the same
+with the routed repair making rounds for any gain: setup -23.6 ps on 14
+ends, hold +3.7 ps; that option is not kept.
+
+Run Y1's misses read met or near to the routed repair: timed on the flow's
+own extraction done exactly, the staging clock gate's enable is at
+-14.9 ps, where the repair's estimate had +13.0 ps and sign-off -22.5 ps.
+The repair prices most nets by quick estimates, and on the top's long
+wires behind small buffers (two BUFx2 on 110 um from ``beat_data`` to the
+gate's enable logic) these read up to 35 ps early; the remaining 8 ps
+against sign-off come from the fill and the clock's own wires.
+
+Run Y1e
+-------
+
+Run Y1's routed database with a sizing ECO as a stage of its own
+(``eco-top``): the top timed on exact extraction, each internal path within
+8 ps of a miss given stronger cells of the same function and threshold
+voltage where that gains slack at its end without losing any in total,
+and the changed cells and nets placed, routed and extracted again. It
+changed 25 cells (the two BUFx2 on the gate's enable path to BUFx6f and
+BUFx12f, the AW channel's load tree, the write data select's last
+buffers), added no router marker, and left 45 gcell edges over capacity on
+the changed nets' global routes.
+
+Sign-off's slack check passes at every corner and mode: setup +1.0 ps, hold
++3.3 ps. Flat timing of this layout (``make flat-timing`` on it and the
+slice of ``signoff_slice_03.rst``) stays open in func mode at SS, -33.2 ps
+on 265 ends: the frame port's read data into the band register (218 ends)
+and its ready inputs into the output stages, whose budgets count from the
+die's mean clock arrival, the write combiner's line multiply
+(``s0_line`` into ``s1_line_low``, -33.2 ps flat, met at the top alone),
+and one scan output. Hold flat is met (+3.7 ps at FF), and shift mode
+passes at both corners.
+
+A whole run of commit b0239ed, stopped
+--------------------------------------
+
+``make signoff`` in a clean checkout of commit b0239ed (run Y1e's design and
+flow) repeated run Y1e's layout: the databases of placement, tree, global
+and detailed route match run Y1's byte for byte, and the sizing stage
+changed the same 25 cells. The slice gave SIGNOFF PASS (28 checks, its
+figures those of ``signoff_slice_03.rst``). At the top, 20 checks had passed
+after 1,394 s, slack among them (42 of 42 items), when LVS failed: 1,711
+n-wells reach no tap. The router's edit step in the sizing stage had taken
+all 62,380 fillers out of the rows. The run was stopped there; the stage now
+places the fillers again and fails if none stand (commit 1ed6140, 62,360
+fillers on the same layout), and ``make signoff`` was started anew on that
+commit.
+
 Where the inputs stand
 ----------------------
 
@@ -149,14 +264,29 @@ wires, such paths met. The register that sign-off takes as the reference changes
 run to run (run 03: 409.7 ps late arrival at SS; T 420.5; U 438.4; V 437.4),
 and so does every input's slack with it.
 
-=====================  ==============  ==========  ==========  ==========  ==========  ==========
-Figure                 signoff_top_03  Run T       Run U       Run V       Run W       Run X
-=====================  ==============  ==========  ==========  ==========  ==========  ==========
-Setup, func SS         -30.1 ps,       -59.2 ps,   -71.8 ps,   -61.0 ps,   -71.3 ps,   -23.4 ps,
-                       27 ends         267 ends    323 ends    122 ends    28 ends     32 ends
-Hold, func FF          +2.5 ps         +3.4 ps     -0.3 ps,    -0.6 ps,    +4.5 ps     -0.2 ps,
-                                                   3 ends      16 ends                 1 end
-Ends from a port that  10              226         290         114         4           22
+=====================  ==============  =========  =========  =========  =========  =========
+Figure                 signoff_top_03  Run T      Run U      Run V      Run W      Run X
+=====================  ==============  =========  =========  =========  =========  =========
+Setup, func SS         -30.1 ps,       -59.2 ps,  -71.8 ps,  -61.0 ps,  -71.3 ps,  -23.4 ps,
+                       27 ends         267 ends   323 ends   122 ends   28 ends    32 ends
+Hold, func FF          +2.5 ps         +3.4 ps    -0.3 ps,   -0.6 ps,   +4.5 ps    -0.2 ps,
+                                                  3 ends     16 ends               1 end
+Ends from a port that  10              226        290        114        4          22
 miss setup
-Global route overflow  6,655           4,301       5,239       5,090       3,401       5,133
-=====================  ==============  ==========  ==========  ==========  ==========  ==========
+Global route overflow  6,655           4,301      5,239      5,090      3,401      5,133
+=====================  ==============  =========  =========  =========  =========  =========
+
+=====================  =========  =========  =========  =========  =========  =========
+Figure                 Run Y      Run Z      Run AA     Run Y1     Run Y2     Run Y1e
+=====================  =========  =========  =========  =========  =========  =========
+Setup, func SS         -25.4 ps,  -38.7 ps,  -36.4 ps,  -22.4 ps,  -23.6 ps,  +1.0 ps
+                       14 ends    102 ends   35 ends    13 ends    14 ends
+Hold, func FF          -4.5 ps,   +4.0 ps    +3.3 ps    +3.2 ps    +3.7 ps    +3.3 ps
+                       9 ends
+Ends from a port that  0          3          32         0          0          0
+miss setup
+Global route overflow  4,330      3,565      4,170      4,330      4,330      4,330
+=====================  =========  =========  =========  =========  =========  =========
+
+Global route overflow is the last figure of the global route step; run
+Y1e's ECO adds 45 edges on the changed nets alone.
