@@ -238,9 +238,9 @@ Estimates
 The SRAMs have a typical timing view only. Every corner reads it, with a 10%
 derate in place of a slow and a fast view. So these figures are estimates:
 
-- the power on the virus run, 73.6 mW a slice and 339.0 mW for the block at
+- the power on the virus run, 73.6 mW a slice and 338.6 mW for the block at
   TT, of which the SRAMs take 33.3 mW a slice (runs of record
-  signoff_slice_03 and signoff_top_03)
+  signoff_slice_04 and signoff_top_04)
 - the static drop, which follows that power
 - the timing of every path into or out of an SRAM, at every corner
 

@@ -7,8 +7,9 @@ and the slices' M6 supply pins. The specification (Power grid) gives the grid
 of each level and the split of the drop limit: 3% per rail at 1.25 times the
 virus power, which is 2.4% at the virus power, shared as 2.0% for the top and
 0.4% for the slice. This note gives the results of the runs of record of
-``make signoff`` in a clean checkout of commit fa6bd30 (run records Slice,
-whole sign-off run 03 and Top, whole sign-off run 03).
+``make signoff`` in a clean checkout of commit 1ed6140 (run records Slice,
+whole sign-off run 04 and Top, whole sign-off run 04). The slice's layout is
+that of run 03, and the top's drop equals run 03's to the microvolt.
 
 Every power and drop figure below rests on the SRAMs' typical-only Liberty
 (``fakeram_256x128``, 33.3 mW of the slice's 73.6 mW), so all of them are
@@ -31,7 +32,7 @@ slice    VDD    73.6 mW     0.279% (1.95 mV)   0.349%             ``sram_clock_b
                                                                   (20.1, 129.9) um
 slice    VSS                0.287% (2.01 mV)   0.359%             ``clkbuf_0__016972_``
                                                                   (165.7, 43.2) um
-top      VDD    339 mW      1.668% (11.7 mV)   2.085%             u_slice1, middle of its M6 pins
+top      VDD    338.6 mW    1.668% (11.7 mV)   2.085%             u_slice1, middle of its M6 pins
                                                                   (130.4, 67.5) um
 top      VSS                1.871% (13.1 mV)   2.339%             u_slice3, middle of its M6 pins
                                                                   (456.6, 67.9) um
@@ -39,8 +40,8 @@ top      VSS                1.871% (13.1 mV)   2.339%             u_slice3, midd
 
 Both levels meet their shares. The sum over the two levels is 1.95% on VDD
 (1.668 + 0.279) and 2.16% on VSS (1.871 + 0.287) at the virus power, against
-2.4%, and 2.43% and 2.70% at 1.25 times, against 3%. The top's own worst
-cells read 8.3 mV on VDD (``clkbuf_7_4__f_clk``, (295.3, 23.5) um) and
+2.4%, and 2.43% and 2.70% at 1.25 times, against 3%. In run 03 the top's
+own worst cells read 8.3 mV on VDD (``clkbuf_7_4__f_clk``, (295.3, 23.5) um) and
 8.4 mV on VSS (``sram_clock_buffer_3``, (295.9, 2.2) um), between the
 bottom pair of combiner SRAMs.
 
@@ -51,11 +52,9 @@ figures):
 Level    Setup, SS       Hold, FF
 =======  ==============  =============
 slice    +15.3 ps        +8.0 ps
-top      -30.1 ps        +2.5 ps
+top      +1.0 ps         +3.3 ps
 =======  ==============  =============
 
-The top's setup miss is open (its run record and the pending list) and
-has no part in the drop.
 
 Hot spots
 ---------

@@ -37,6 +37,9 @@ closure_03 (AA)   top    routed   -36.4     -0.49     +3.3      not read  172,27
 closure_03 (Y1)   top    routed   -22.4     -0.09     +3.2      not read  172,273     working
 closure_03 (Y1e)  top    routed   +1.0      0.00      +3.3      0         172,273     b0239ed
                                                                 (flow)
+signoff_slice_04  slice  routed   +15.3     0.00      +8.0      0         33,376      1ed6140
+signoff_top_04    top    routed   +1.0      0.00      +3.3      0         172,273     1ed6140
+flat_04           both   routed   -33.2     -1.30     +3.7      n/a       n/a         1ed6140
 ================  =====  =======  ========  ========  ========  ========  ==========  =======
 
 The ``closure_03`` rows were laid out from working copies between commits
@@ -44,7 +47,7 @@ The ``closure_03`` rows were laid out from working copies between commits
 each run held. Run Y1e's design and flow are commit b0239ed; its fillers were
 placed again in commit 1ed6140 (the record's stopped whole run).
 
-The runs of record (``signoff_*_03``) come from ``make signoff`` in a clean
+The runs of record (``signoff_*_04``) come from ``make signoff`` in a clean
 checkout, with 12 threads for the layouts; CI runs both
 with 8, so its figures can differ a little from these. ``signoff.csv`` holds
 the figures that the sign-off command compares its runs with (``--record``).
@@ -60,3 +63,14 @@ a 32-bit group and took the ready off the W channel's accepted tag, for the
 setup misses of ``signoff_top_02.rst``; the testbench, coverage, mutants, the
 virus run and the equivalence of the synthesized top pass after it
 (``closure_02.rst``).
+
+The third attempt changed it in commits 986577f, 7637d40 (a copy of the
+slices' configuration for each slice, a one-hot dispatcher, the status
+occupancy chosen at its end, ``m_axi_awready`` only at the W gate count's last
+select), a8216ba (the W channel's head mark and the W gate's comparison with
+zero as registers of their own, the next head select prepared for both load
+outcomes) and b71b793 (the registers that a frame port ready reaches load one
+of two prepared next values; the row buffers' read select copied), for the
+setup misses of ``signoff_top_03.rst`` and of the working runs of
+``closure_03.rst``. The testbench, coverage, mutants, gate simulation and the
+equivalence of the final netlists pass after them (``signoff_top_04.rst``).

@@ -10,9 +10,10 @@ records of ``make signoff``. Each row names its run.
 Runs T to X were laid out from working copies between commits 986577f and
 789259f, as each section says; runs Y to Y1e from working copies between
 789259f and b0239ed. Runs Z and AA carried changes that were not kept (their
-section says which). The design and flow of run Y1e are commit b0239ed,
-whose ``make signoff`` from a clean checkout is recorded in
-``signoff_top_04.rst``.
+section says which). The design and flow of run Y1e are commit b0239ed;
+with the fillers placed again after the sizing stage (commit 1ed6140) they
+gave the runs of record ``signoff_slice_04.rst`` and ``signoff_top_04.rst``,
+SIGNOFF PASS at both levels.
 
 Changes
 -------
