@@ -95,3 +95,20 @@ register sits at 340.9 ps (early), about 37 ps earlier once the derates
 are taken out. The top's tree is balanced to the slices' clock pins, not to
 their registers, at SS. The make step passes, since every miss stands under
 the pending row; ``make signoff`` does not count flat setup as met.
+
+Release run
+-----------
+
+``signoff run --release`` on the same layout, in the same checkout (95
+minutes, ``-j 4``), gives SIGNOFF PASS with 30 checks, the record included;
+its mutant survivors are the same three::
+
+    PASS  mutants      2 of 2 items passed, 3679 s
+    PASS  drc          3 of 3 items passed, 5695 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS zpad_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The sign-off command does not run the project's flat timing, which stays
+open (above).
