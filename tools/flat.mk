@@ -10,6 +10,9 @@ FLAT_THREADS ?= 4
 FLAT_TOP     ?= build/signoff/zpad_top
 FLAT_SLICE   ?= build/signoff/zpad_slice
 FLAT_BUILD   ?= build/flat
+# laypnr's timer gets the settings that make it time as sign-off's does.
+FLAT_TIMER_TCL ?= $(if $(filter laypnr,$(notdir $(FLAT_TIMER))),tools/flat_timer.tcl)
+export FLAT_TIMER_TCL
 
 # Sign-off names its parasitics by the kit's corners.
 flat_spef_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,$(error no corner $(1))))

@@ -76,7 +76,8 @@ $(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_route.def
 # comes with the slow view.
 SLICE_VIEWS = $(SLICE_FLOW)/views
 SLICE_VIEW_SOURCE = $(SLICE_RESULTS)/6_final.odb
-SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/zpad_slice,.lef _slow.lib _typical.lib _fast.lib)
+SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/zpad_slice,.lef _slow.lib _typical.lib _fast.lib \
+  _slow.latency _typical.latency _fast.latency)
 WRITE_SLICE_VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ODB_FILE=$(SLICE_VIEW_SOURCE) \
   VIEW_SDC=constraints/zpad_slice_views.sdc VIEWS_DIR=$(SLICE_VIEWS) \
   $(LAYPNR) -threads $(THREADS) -exit flow/slice/write_views.tcl

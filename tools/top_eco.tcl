@@ -4,11 +4,12 @@
 # Closure 03: beat_data[62] into the enable of the staging clock gate g_stage[7],
 # +13.0 ps on the repair's estimate, -14.9 ps on exact extraction, -22.5 ps at
 # sign-off). This stage times the routed design on exact extraction, gives the
-# cells of each internal path that misses, or meets by less than the margin, a
-# stronger cell of the same function and threshold voltage where that gains
-# slack at its end without losing any in total, and routes and extracts the
-# changed nets again. Paths from input ports are left alone, since a faster
-# cell there takes hold slack at FF.
+# cells of each path into a register that misses, or meets by less than the
+# margin, a stronger cell of the same function and threshold voltage where
+# that gains slack at its end without losing any in total, and routes and
+# extracts the changed nets again. A faster cell can take hold slack at FF, on a path from
+# an input port above all, so a change stands only if the worst hold slack
+# stays at least the lower of its value before and the hold margin.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_ECO_INPUT) 5_route.sdc
 source $::env(FLOW_ROOT)/flow/common/sdc_again.tcl
@@ -17,8 +18,14 @@ source $::env(FLOW_ROOT)/flow/common/cut_resistance.tcl
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set margin $::env(TOP_ECO_MARGIN)
+set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 set dont_use_patterns $::env(DONT_USE_CELLS)
 
+# Sign-off's timer reads each arc from its table alone; laypnr's also slows
+# a gate whose inputs carry one signal, as switching together. On run 04's
+# layout the write combiner's line multiply (s0_line into s1_line_low) read
+# -33.2 ps with that and +43.7 ps without, against +43.8 ps at sign-off.
+set_joint_inputs 0
 follow_edits
 extract_parasitics -for_timing -exact -ext_model_file $rules
 
@@ -44,6 +51,15 @@ proc eco_stronger {cell_name} {
   return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
 }
 
+# A buffer kept from repair whose input comes straight from a port.
+proc eco_is_port_buffer {db_inst} {
+  if {![$db_inst isDoNotTouch] || ![string match BUF* [[$db_inst getMaster] getName]]} { return 0 }
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { return 1 }
+  }
+  return 0
+}
+
 proc eco_end_slack {pin} {
   set ends [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1 -group_path_count 1]
   if {![llength $ends]} { return 1e9 }
@@ -51,6 +67,11 @@ proc eco_end_slack {pin} {
 }
 
 proc eco_tns {} { sta::total_negative_slack_cmd max }
+proc eco_worst_hold {} {
+  with_output_to_variable text { report_worst_slack -min -digits 4 }
+  if {![regexp {worst slack min (-?[0-9.]+)} $text -> slack]} { error "ECO: unread hold slack: $text" }
+  return $slack
+}
 
 set changed 0
 set tried 0
@@ -61,7 +82,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach end $ends {
     set start [get_property $end startpoint]
     set stop [get_property $end endpoint]
-    if {[get_property $start is_port] || [get_property $stop is_port]} continue
+    if {[get_property $stop is_port]} continue
     set stop_inst [get_property $stop instance]
     if {[get_property $stop_inst is_hierarchical] || [[[sta::sta_to_db_inst $stop_inst] getMaster] isBlock]} continue
     set stop_name [get_full_name $stop]
@@ -70,24 +91,31 @@ for {set round 1} {$round <= 3} {incr round} {
       if {[get_property $pin direction] ne "output"} continue
       set inst [get_property $pin instance]
       set db_inst [sta::sta_to_db_inst $inst]
-      if {[$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock]} continue
+      if {[[$db_inst getMaster] isBlock]} continue
+      # Input ports' buffers are kept from repair, but may take a stronger
+      # size; other cells kept from repair stay as they are.
+      set port_buffer [eco_is_port_buffer $db_inst]
+      if {[$db_inst isDoNotTouch] && !$port_buffer} continue
       set cell [get_property $inst ref_name]
       if {[string match *DFF* $cell] || [string match ICG* $cell] || [string match SDF* $cell]} continue
       set before [eco_end_slack $stop_name]
       if {$before >= $margin} break
       set tns_before [eco_tns]
+      set hold_floor [expr {min([eco_worst_hold], $hold_margin)}]
       set best $cell
       set best_slack $before
+      if {$port_buffer} { $db_inst setDoNotTouch 0 }
       foreach candidate [eco_stronger $cell] {
         incr tried
         replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
         set after [eco_end_slack $stop_name]
-        if {$after > $best_slack + 0.5 && [eco_tns] >= $tns_before - 0.5} {
+        if {$after > $best_slack + 0.5 && [eco_tns] >= $tns_before - 0.5 && [eco_worst_hold] >= $hold_floor - 0.05} {
           set best $candidate
           set best_slack $after
         }
       }
       replace_cell $inst [lindex [get_lib_cells */$best] 0]
+      if {$port_buffer} { $db_inst setDoNotTouch 1 }
       if {$best ne $cell} {
         incr changed
         set gained 1
