@@ -29,6 +29,24 @@ set_propagated_clock [all_clocks]
 # TIMING VIEW
 write_timing_model -library_name zpad_slice_$view -cell_name zpad_slice $views_dir/zpad_slice_$view.lib
 
+# MEAN REGISTER LATENCY
+# The model gives the clock pin the earliest register's latency as its
+# min_clock_tree_path and the latest one's as its max, and no mean. The top's
+# tree brings its own registers to the slices' mean (flow/top/clock_align.tcl),
+# which this file gives at each slew of the clock pin, midway between early
+# and late as the port budgets count it.
+set slews {0 5 10 20 40 80 160 320}
+set latency [open $views_dir/zpad_slice_$view.latency w]
+puts $latency "# slew_ps mean_register_latency_ps of zpad_slice at $corner, from [file tail $::env(ODB_FILE)]"
+foreach slew $slews {
+  set_input_transition $slew [get_ports clk]
+  set mean [mean_clock_arrival clk]
+  if {$mean <= 0} { error "mean register latency: no registers behind clk" }
+  puts $latency [format "%g %.2f" $slew $mean]
+}
+close $latency
+set_input_transition 0 [get_ports clk]
+
 # ABSTRACT
 # The slice owns M1 to M6, so every layer in use is closed over the whole
 # outline. The M6 supply straps stay as the pins that the top's M7 joins.

@@ -92,6 +92,18 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/cts_post.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 45
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree reaches each slice's pin from the latency of the slice's earliest
+# register, so the top's registers came about 23 ps ahead of the slices' at
+# both corners, and with them of the die's mean arrival. The branches that
+# reach only the top's registers get a buffer at their head, of the size that
+# brings the top's mean nearest the slices' at both corners, at most three in
+# a row, while the gap is over 5 ps (flow/top/clock_align.tcl).
+export CLOCK_ALIGN_BLOCK        = zpad_slice
+export CLOCK_ALIGN_BUFFERS      = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                  BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_ALIGN_MOST         = 3
+export CLOCK_ALIGN_TOLERANCE_PS = 5
+export SLICE_LATENCY_DIR        = $(SLICE_VIEWS)
 export FLOW_SDC               = $(SDC_FILE)
 export FLOW_ROOT              = $(PROJECT_DIR)
 # The top keeps 4 ps of hold in hand. Its own paths time alike flat and
