@@ -149,6 +149,26 @@ def read_report(path, limit):
         if (worst < 0) != (failing > 0) or (total < 0) != (failing > 0):
             raise Failure(f"unparsed report: {check} worst slack {worst}, TNS {total} and {failing} failing ends disagree")
         result[check] = {"wns_ps": worst, "tns_ps": total, "failing_ends": failing}
+
+    arrival = parts.get("Clock arrival")
+    if arrival is None:
+        raise Failure("unparsed report: no section Clock arrival")
+    result["clock_arrival_ps"] = {level: number(rf"^mean {level} (-?[\d.]+) registers \d+$", arrival, f"{level} mean arrival")
+                                  for level in ("top", "slices", "die")}
+    between = parts.get("Setup failing ends between registers")
+    if between is None:
+        raise Failure("unparsed report: no section Setup failing ends between registers")
+    result["setup_failing_ends_between_registers"] = len(re.findall(r"\(VIOLATED\)\s*$", between, re.M))
+
+    # A reading with the inputs of a gate that carry one signal switching together, where the timer
+    # models it (FLAT_TIMER_TCL): a figure for information, which the verdict does not use.
+    if "Inputs switching together summary" in parts:
+        joint = parts["Inputs switching together summary"]
+        result["joint_inputs"] = {
+            "setup_wns_ps": number(r"^worst slack max (-?[\d.]+)\s*$", joint, "joint setup worst slack"),
+            "setup_tns_ps": number(r"^tns max (-?[\d.]+)\s*$", joint, "joint inputs setup TNS"),
+            "hold_wns_ps": number(r"^worst slack min (-?[\d.]+)\s*$", joint, "joint inputs hold worst slack"),
+            "hold_tns_ps": number(r"^tns min (-?[\d.]+)\s*$", joint, "joint inputs hold TNS")}
     return result
 
 
@@ -253,6 +273,14 @@ def main():
         verdicts.append(verdict)
         print(f"{verdict} {check}/{args.mode}/{args.corner}: worst {figures['wns_ps']:.1f} ps, "
               f"TNS {figures['tns_ps']:.1f} ps, {figures['failing_ends']} failing ends{note}")
+    means = result["clock_arrival_ps"]
+    print(f"INFO clock arrival/{args.mode}/{args.corner}: mean of the top's registers {means['top']:.1f} ps, "
+          f"of the slices' {means['slices']:.1f} ps, of the die's {means['die']:.1f} ps; "
+          f"{result['setup_failing_ends_between_registers']} setup ends between registers fail")
+    if "joint_inputs" in result:
+        joint = result["joint_inputs"]
+        print(f"INFO inputs switching together/{args.mode}/{args.corner}: setup worst {joint['setup_wns_ps']:.1f} ps, "
+              f"hold worst {joint['hold_wns_ps']:.1f} ps (not judged)")
     summary["verdict"] = "FAIL" if "FAIL" in verdicts else "OPEN" if "OPEN" in verdicts else "PASS"
     summary["report"] = str(report)
     (out / "summary.json").write_text(json.dumps(summary) + "\n")

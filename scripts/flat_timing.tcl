@@ -59,6 +59,10 @@ if {[catch {
     read_verilog $::env(FLAT_SLICE_NETLIST)
     read_verilog $::env(FLAT_TOP_NETLIST)
     link_design {*}$::env(FLAT_LINK_OPTIONS) zpad_top
+    # Sign-off's timer reads each arc from its Liberty table alone. A timer with a model beyond the tables
+    # gets its settings from FLAT_TIMER_TCL, so that the check times as sign-off does; that file may also
+    # define flat_timer_extra, whose sections come last and are figures for information only.
+    if {[info exists ::env(FLAT_TIMER_TCL)] && $::env(FLAT_TIMER_TCL) ne ""} { source $::env(FLAT_TIMER_TCL) }
 
     step link_check
     # A cell that no library or module defines is linked as an empty box, which would time as no path at all.
@@ -126,8 +130,38 @@ if {[catch {
     section "Hold worst paths" {
         report_checks -path_delay min -group_path_count $::paths -format full_clock_expanded -fields {slew cap fanout} -digits 2
     }
+    # Port budgets count from the die's mean clock arrival here, and from the top's own registers' mean at
+    # the top alone; the gap between the two moves every port path's slack between the readings.
+    # The arrivals come from the sign-off constraints' own helper, as the SDC's budgets do (in ps, midway
+    # between early and late); a timer whose helper lacks it fails here.
+    if {[info commands ::clock_arrival::sinks] eq ""} { error "clock arrival: the constraints' helper gives no register arrivals in this timer" }
+    set arrivals {}
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_virtual]} continue
+        dict for {corner pins} [::clock_arrival::sinks [get_name $clock]] {
+            dict for {pin time} $pins {
+                set level [expr {[regexp {^u_slice\d/} [get_full_name $pin]] ? "slices" : "top"}]
+                dict lappend arrivals $level $time
+                dict lappend arrivals die $time
+            }
+        }
+    }
+    if {![dict exists $arrivals top] || ![dict exists $arrivals slices]} { error "clock arrival: no registers of the top or of the slices" }
+    puts $report "=== Clock arrival"
+    foreach level {top slices die} {
+        set times [dict get $arrivals $level]
+        puts $report [format "mean %s %.4f registers %d" $level [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+    }
+    puts $report ""
+    section "Setup failing ends between registers" {
+        report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -format end -group_path_count 1000000 -slack_max 0 -digits 4
+    }
     section "Setup failing ends" { report_checks -path_delay max -format end -group_path_count 1000000 -slack_max 0 -digits 4 }
     section "Hold failing ends" { report_checks -path_delay min -format end -group_path_count 1000000 -slack_max 0 -digits 4 }
+    if {[info commands flat_timer_extra] ne ""} {
+        step extra
+        flat_timer_extra
+    }
     step end
     puts $report "=== End"
     close $report
