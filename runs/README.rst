@@ -40,12 +40,23 @@ closure_03 (Y1e)  top    routed   +1.0      0.00      +3.3      0         172,27
 signoff_slice_04  slice  routed   +15.3     0.00      +8.0      0         33,376      1ed6140
 signoff_top_04    top    routed   +1.0      0.00      +3.3      0         172,273     1ed6140
 flat_04           both   routed   -33.2     -1.30     +3.7      n/a       n/a         1ed6140
+closure_04 (AB)   top    routed   -19.7     -0.27     +1.1      0         172,273     working
+                                                                (flow)
+closure_04 (AC)   top    routed   -2.1      -0.00     +0.9      0         172,273     working
+                                                                (flow)
+closure_04 (AE)   top    routed   +2.4      0.00      +0.1      0         172,273     d6674b9
+                                                                (flow)
+flat (AE)         both   routed   -30.2     -3.01     +3.9      n/a       n/a         d6674b9
 ================  =====  =======  ========  ========  ========  ========  ==========  =======
 
 The ``closure_03`` rows were laid out from working copies between commits
 986577f and b0239ed, now on the main line; their record says which changes
 each run held. Run Y1e's design and flow are commit b0239ed; its fillers were
 placed again in commit 1ed6140 (the record's stopped whole run).
+
+The ``closure_04`` rows were laid out from working copies between commits
+931111d and d6674b9; run AE's design and flow are commit d6674b9, and its flat
+row is read by tables alone with the clock arrival report of that commit.
 
 The runs of record (``signoff_*_04``) come from ``make signoff`` in a clean
 checkout, with 12 threads for the layouts; CI runs both
