@@ -72,7 +72,13 @@ slice  FF      137.2            179.2
 
 The top's tree is long because it is built to match the insertion of the
 slices' registers behind their own clock pins, which puts the top's clock
-gates well ahead of its registers (Zeunerite-PAD, Status).
+gates well ahead of its registers (Zeunerite-PAD, Status). After the tree is
+built, the branch that reaches only the top's registers is delayed by one
+buffer, so that the mean arrival of the top's registers meets that of the
+slices' registers, and with it the die's mean, from which the port budgets
+count (``flow/top/clock_align.tcl``; run AE of ``runs/closure_04.rst``, timed
+flat: 380.4 against 380.1 ps at SS, 234.2 against 242.6 ps at FF). A chip
+that times the block flat should find the ports' reference there.
 
 Reset
 -----
@@ -238,9 +244,9 @@ Estimates
 The SRAMs have a typical timing view only. Every corner reads it, with a 10%
 derate in place of a slow and a fast view. So these figures are estimates:
 
-- the power on the virus run, 73.6 mW a slice and 338.6 mW for the block at
+- the power on the virus run, 73.6 mW a slice and 338.7 mW for the block at
   TT, of which the SRAMs take 33.3 mW a slice (runs of record
-  signoff_slice_04 and signoff_top_04)
+  signoff_slice_05 and signoff_top_05)
 - the static drop, which follows that power
 - the timing of every path into or out of an SRAM, at every corner
 

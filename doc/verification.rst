@@ -325,6 +325,23 @@ extracted parasitics of both levels' sign-off runs, with each slice
 instance's parasitics read under its path, in func and shift mode at SS and
 FF. A miss passes only where ``signoff/pending`` lists it under the check's
 own key, and a missing or partial parasitics file fails.
+
+It times each arc from its Liberty table alone, as the sign-off command's
+timer does; the timer it runs in can also slow a gate whose inputs carry one
+signal, as switching together, and that reading is reported last, for
+information only (run AE of ``runs/closure_04.rst``: setup -39.3 ps and hold
+-3.9 ps at SS in func mode under that model, which sign-off does not use).
+The report also gives the mean clock arrival of the top's registers, of the
+slices' and of the die, from which the port budgets count flat, and how many
+setup ends between registers fail.
+
+Two limits of the check. Its timer counts a port's budget from the reference
+register's early arrival, with reconvergence credit for the shared tree only,
+where sign-off's timer counts from the late arrival; flat, the reference is a
+slice's register, and output ports read about 25 ps harsher than sign-off
+would read them (the flat row in ``signoff/pending``). And the check reads
+each slice from the slice's own sign-off parasitics, not from one extraction
+of the whole die.
 ``tests/cases/flat_timing_faults.py`` plants a heavy net, a short period,
 missing, swapped and cut parasitics, an unknown cell and an empty slice; each
 fails the check.

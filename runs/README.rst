@@ -47,6 +47,9 @@ closure_04 (AC)   top    routed   -2.1      -0.00     +0.9      0         172,27
 closure_04 (AE)   top    routed   +2.4      0.00      +0.1      0         172,273     d6674b9
                                                                 (flow)
 flat (AE)         both   routed   -30.2     -3.01     +3.9      n/a       n/a         d6674b9
+signoff_slice_05  slice  routed   +15.3     0.00      +8.0      0         33,376      d6674b9
+signoff_top_05    top    routed   +2.4      0.00      +0.1      0         172,273     d6674b9
+flat_05           both   routed   -30.2     -3.01     +3.9      n/a       n/a         d6674b9
 ================  =====  =======  ========  ========  ========  ========  ==========  =======
 
 The ``closure_03`` rows were laid out from working copies between commits
@@ -58,7 +61,7 @@ The ``closure_04`` rows were laid out from working copies between commits
 931111d and d6674b9; run AE's design and flow are commit d6674b9, and its flat
 row is read by tables alone with the clock arrival report of that commit.
 
-The runs of record (``signoff_*_04``) come from ``make signoff`` in a clean
+The runs of record (``signoff_*_05``) come from ``make signoff`` in a clean
 checkout, with 12 threads for the layouts; CI runs both
 with 8, so its figures can differ a little from these. ``signoff.csv`` holds
 the figures that the sign-off command compares its runs with (``--record``).
