@@ -275,9 +275,14 @@ TEST_STEPS := model-test ir-path-test formal-footprint formal-footprint-fault un
               place-slice check-floorplan-slice check-floorplan-faults early-slice final-slice \
               views-slice equiv-slice synth-top floorplan-top place-top check-floorplan-top measure-top \
               early-top cts-top grt-top route-top eco-top final-top equiv-top measure-final \
-              scan-slice scan-faults
+              scan-slice scan-faults flat-spef-cases
 
-.PHONY: test
+.PHONY: test flat-spef-cases
+
+# The stitcher of the flat check's parasitics, on a small top and block of its own.
+flat-spef-cases:
+	python3 tests/cases/flat_spef_cases.py
+
 
 test:
 	@passed=0; failed=0; failures=""; \
@@ -298,19 +303,22 @@ test:
 # the four-state run, the floorplan, utilization, channel and SLVT figures.
 SIGNOFF_STEPS := final-slice views-slice signoff-slice \
                  synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top signoff-top \
-                 flat-timing scan-slice scan-top xcheck check-floorplan-slice check-floorplan-top measure-final
+                 flat-timing flat-spef-identity scan-slice scan-top xcheck check-floorplan-slice check-floorplan-top \
+                 measure-final
 
 .PHONY: signoff signoff-slice signoff-top
 
 # Only a verdict of PASS passes the step; OPEN (every miss pending) fails it.
+# SIGNOFF_FLAGS=--release runs the release bars too, where nothing may be open.
+SIGNOFF_FLAGS ?=
 signoff-slice: views-slice
 	mkdir -p build/signoff
-	signoff run signoff/zpad_slice.toml -j $(SIGNOFF_JOBS) --record | tee build/signoff/zpad_slice.log
+	signoff run signoff/zpad_slice.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) | tee build/signoff/zpad_slice.log
 	grep -q '^SIGNOFF PASS' build/signoff/zpad_slice.log
 
 signoff-top:
 	mkdir -p build/signoff
-	signoff run signoff/zpad_top.toml -j $(SIGNOFF_JOBS) --record | tee build/signoff/zpad_top.log
+	signoff run signoff/zpad_top.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) | tee build/signoff/zpad_top.log
 	grep -q '^SIGNOFF PASS' build/signoff/zpad_top.log
 
 signoff:

@@ -10,6 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "flat_timing.tcl"
+STITCH = ROOT / "scripts" / "flat_spef.py"
 DESIGN = "zpad_top"
 # The sign-off command owns every pending key that starts with a design name,
 # so this check keys its rows by a name of its own.
@@ -172,6 +173,24 @@ def read_report(path, limit):
     return result
 
 
+def stitch(args, out):
+    """The whole die's parasitics in one file (scripts/flat_spef.py)."""
+    stitched = out / "flat.spef"
+    command = [sys.executable, str(STITCH), str(args.top_spef), str(stitched), "--block", str(args.slice_spef),
+               "--cell", BLOCK]
+    done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, stdin=subprocess.DEVNULL)
+    (out / "flat_spef.log").write_text(done.stdout + done.stderr)
+    found = re.search(r"^flat_spef: (.*)$", done.stdout, re.M)
+    if done.returncode != 0 or not found or not stitched.is_file():
+        lines = (done.stdout + done.stderr).strip().splitlines()
+        raise Failure(f"stitching the parasitics failed: {lines[-1] if lines else f'exit {done.returncode}'}")
+    figures = dict(part.rsplit(" ", 1) for part in found.group(1).split(", ") if not part.startswith("instances "))
+    instances = re.search(r"instances ([^,]*)", found.group(1))
+    if not instances or len(instances.group(1).split()) != SLICES:
+        raise Failure(f"the parasitics were stitched at {instances.group(1) if instances else 'no'} instances of {BLOCK}, not {SLICES}")
+    return stitched, {key: int(value) for key, value in figures.items()}
+
+
 def run_timer(args, out, liberty):
     report = out / "report.txt"
     log = out / "flat.log"
@@ -183,6 +202,7 @@ def run_timer(args, out, liberty):
                        FLAT_LINK_OPTIONS="-hier" if database else "",
                        FLAT_TOP_NETLIST=str(args.top_netlist), FLAT_SLICE_NETLIST=str(args.slice_netlist),
                        FLAT_TOP_SPEF=str(args.top_spef), FLAT_SLICE_SPEF=str(args.slice_spef),
+                       FLAT_SPEF=str(args.stitched or ""),
                        FLAT_SDC=str(args.sdc), FLAT_REPORT=str(report), FLAT_PATHS=str(args.paths))
     command = [args.tool, "-no_init", "-threads", str(args.threads), "-exit", str(SCRIPT)]
     start = time.monotonic()
@@ -225,6 +245,10 @@ def main():
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
     parser.add_argument("--paths", type=int, default=5, help="worst paths reported for each path group")
     parser.add_argument("--max-unannotated", type=int, default=5, help="loaded nets allowed without all their parasitics")
+    parser.add_argument("--info", action="store_true",
+                        help="a reading for information: figures only, no verdict and no pending rows")
+    parser.add_argument("--per-level", action="store_true",
+                        help="read each level's parasitics, a slice's under its instance, instead of one stitched file")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -243,8 +267,15 @@ def main():
         check_spef(args.slice_spef, BLOCK)
         liberty = [need_file(path, "Liberty") for path in liberty_files(args.corner)]
         rows = pending_rows(Path(args.pending))
-
-        report, seconds, steps = run_timer(args, out, liberty)
+        args.stitched = None
+        if not args.per_level:
+            args.stitched, summary["stitched"] = stitch(args, out)
+        try:
+            report, seconds, steps = run_timer(args, out, liberty)
+        finally:
+            # Half a gigabyte a run; flat_spef.log keeps its figures.
+            if args.stitched is not None:
+                args.stitched.unlink(missing_ok=True)
         result = read_report(report, args.max_unannotated)
         summary.update(result)
         summary["seconds"] = round(seconds, 1)
@@ -261,7 +292,9 @@ def main():
         figures = result[check]
         key = f"{KEY}:{check}/{args.mode}/{args.corner}"
         missed = figures["wns_ps"] < 0
-        if missed and key in rows:
+        if args.info:
+            verdict, note = "INFO", " (for information, not judged)"
+        elif missed and key in rows:
             verdict, note = "OPEN", f" [open: {rows[key]}]"
         elif missed:
             verdict, note = "FAIL", ""
@@ -281,7 +314,8 @@ def main():
         joint = result["joint_inputs"]
         print(f"INFO inputs switching together/{args.mode}/{args.corner}: setup worst {joint['setup_wns_ps']:.1f} ps, "
               f"hold worst {joint['hold_wns_ps']:.1f} ps (not judged)")
-    summary["verdict"] = "FAIL" if "FAIL" in verdicts else "OPEN" if "OPEN" in verdicts else "PASS"
+    summary["verdict"] = ("INFO" if args.info else "FAIL" if "FAIL" in verdicts else "OPEN" if "OPEN" in verdicts
+                          else "PASS")
     summary["report"] = str(report)
     (out / "summary.json").write_text(json.dumps(summary) + "\n")
     print(json.dumps(summary))

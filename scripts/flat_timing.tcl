@@ -91,8 +91,14 @@ if {[catch {
 
     # PARASITICS
     step parasitics
-    read_spef $::env(FLAT_TOP_SPEF)
-    foreach slice $slices { read_spef -path $slice $::env(FLAT_SLICE_SPEF) }
+    # One file of the whole die (scripts/flat_spef.py), or each level's, a slice's under its instance.
+    set stitched [expr {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""}]
+    if {$stitched} {
+        read_spef $::env(FLAT_SPEF)
+    } else {
+        read_spef $::env(FLAT_TOP_SPEF)
+        foreach slice $slices { read_spef -path $slice $::env(FLAT_SLICE_SPEF) }
+    }
 
     # CONSTRAINTS
     step constraints
@@ -106,7 +112,7 @@ if {[catch {
 
     # The timer keeps each net's reduced model from the SDC's first arrival on, which the later port loads
     # do not reach, so the top's nets are read again. A slice holds no port net of the top.
-    read_spef $::env(FLAT_TOP_SPEF)
+    read_spef [expr {$stitched ? $::env(FLAT_SPEF) : $::env(FLAT_TOP_SPEF)}]
 
     # PARASITIC ANNOTATION
     step annotation
@@ -134,16 +140,29 @@ if {[catch {
     # the top alone; the gap between the two moves every port path's slack between the readings.
     # The arrivals come from the sign-off constraints' own helper, as the SDC's budgets do (in ps, midway
     # between early and late); a timer whose helper lacks it fails here.
-    if {[info commands ::clock_arrival::sinks] eq ""} { error "clock arrival: the constraints' helper gives no register arrivals in this timer" }
+    # The helper gives {corner {pin ps}} in a timer without OpenSTA's inner commands, and {pin {corner seconds}}
+    # in OpenSTA.
     set arrivals {}
     foreach clock [all_clocks] {
         if {[get_property $clock is_virtual]} continue
-        dict for {corner pins} [::clock_arrival::sinks [get_name $clock]] {
-            dict for {pin time} $pins {
-                set level [expr {[regexp {^u_slice\d/} [get_full_name $pin]] ? "slices" : "top"}]
-                dict lappend arrivals $level $time
-                dict lappend arrivals die $time
+        if {[info commands ::clock_arrival::sinks] ne ""} {
+            set found {}
+            dict for {corner pins} [::clock_arrival::sinks [get_name $clock]] {
+                dict for {pin time} $pins { lappend found $pin $time }
             }
+        } elseif {[info commands ::clock_arrival::measure] ne ""} {
+            lassign [::clock_arrival::measure [get_name $clock]] name pins means
+            set found {}
+            dict for {pin corners} $pins {
+                dict for {corner time} $corners { lappend found $pin [expr {$time * 1e12}] }
+            }
+        } else {
+            error "clock arrival: the constraints' helper gives no register arrivals in this timer"
+        }
+        foreach {pin time} $found {
+            set level [expr {[regexp {^u_slice\d/} [get_full_name $pin]] ? "slices" : "top"}]
+            dict lappend arrivals $level $time
+            dict lappend arrivals die $time
         }
     }
     if {![dict exists $arrivals top] || ![dict exists $arrivals slices]} { error "clock arrival: no registers of the top or of the slices" }

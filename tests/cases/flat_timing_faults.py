@@ -1,4 +1,5 @@
 import argparse
+import concurrent.futures
 import json
 import re
 import subprocess
@@ -85,6 +86,7 @@ def main():
     parser.add_argument("slice_spef")
     parser.add_argument("out")
     parser.add_argument("--tool", default="sta")
+    parser.add_argument("--jobs", type=int, default=1, help="cases run side by side")
     args = parser.parse_args()
     out = Path(args.out).resolve()
     cases = out / "cases"
@@ -139,7 +141,7 @@ def main():
 
     changed = half_the_nets(slice_spef)
     faults.append(("half_slice_spef", dict(base, slice_spef=write(cases / "half_slice.spef", changed)) if changed else None,
-                   [], 2, r"^ERROR .*loaded nets have no parasitics"))
+                   [], 2, r"^ERROR .*(loaded nets have no parasitics|no port of the block's parasitics)"))
 
     changed = unknown_cell(slice_netlist)
     faults.append(("unknown_cell", dict(base, slice_netlist=write(cases / "unknown_cell.v", changed)) if changed else None,
@@ -153,15 +155,24 @@ def main():
     stale.write_text(pending.read_text() + f"{key.format('setup')}  a row left behind after the miss was mended\n")
     faults.append(("stale_row", base, ["--pending", str(stale)], 1, r"^FAIL setup/.*remove the row"))
 
-    missed = 0
-    for name, inputs, options, expected, pattern in faults:
+    # The cases run side by side, each in its own folder.
+    def attempt(case):
+        name, inputs, options, expected, pattern = case
         if inputs is None:
+            return None
+        if "--pending" not in options:
+            options = options + ["--pending", str(pending)]
+        return run(name, inputs, tool + options, out)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        results = list(pool.map(attempt, faults))
+    missed = 0
+    for (name, inputs, options, expected, pattern), result in zip(faults, results):
+        if result is None:
             print(f"MISSED {name}: the fault could not be planted")
             missed += 1
             continue
-        if "--pending" not in options:
-            options = options + ["--pending", str(pending)]
-        code, text = run(name, inputs, tool + options, out)
+        code, text = result
         line = next((line for line in text.splitlines() if re.search(pattern, line)), None)
         caught = code == expected and line is not None
         shown = line or (text.strip().splitlines() or ["no output"])[0]
