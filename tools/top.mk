@@ -71,10 +71,12 @@ route-top:
 # writes the one that the last stage reads.
 TOP_ECO_MARGIN ?= 8
 TOP_ECO_HOLD_MARGIN ?= 3
+# Output ports fed from a slice, in laypnr's reading of port budgets (tools/top_eco.tcl).
+TOP_ECO_PORT_MARGIN ?= 0
 eco-top:
 	rm -f $(TOP_RESULTS)/6_*
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
-	TOP_ECO_INPUT=5_route_pre_eco.odb TOP_ECO_MARGIN=$(TOP_ECO_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ORFS) \
+	TOP_ECO_INPUT=5_route_pre_eco.odb TOP_ECO_MARGIN=$(TOP_ECO_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_PORT_MARGIN=$(TOP_ECO_PORT_MARGIN) $(TOP_ORFS) \
 	  RUN_SCRIPT=$(CURDIR)/tools/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	grep -q '^ECO: follow_edits' $(TOP_BUILD)/logs/asap7/zpad_top/base/5_4_eco.log
 	ODB_FILE=$(TOP_RESULTS)/5_route.odb DEF_FILE=$(TOP_RESULTS)/5_route.def $(TOP_TO_DEF)

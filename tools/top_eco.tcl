@@ -18,6 +18,7 @@ source $::env(FLOW_ROOT)/flow/common/cut_resistance.tcl
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set margin $::env(TOP_ECO_MARGIN)
+set port_margin $::env(TOP_ECO_PORT_MARGIN)
 set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 set dont_use_patterns $::env(DONT_USE_CELLS)
 
@@ -73,18 +74,41 @@ proc eco_worst_hold {} {
   return $slack
 }
 
+# An output port fed from a slice's pin: the scan chains' outputs, which
+# cross the die to its west edge behind small buffers. The flat die reads
+# them harsher than the top alone, since the slice's timing view leaves out
+# the clock's and the wire's share that flat timing sees: scan_out[33] met by
+# 11.8 ps at the top's sign-off and missed by 1.5 ps flat (run AF). The ECO
+# takes them with a margin of their own, in laypnr's reading of port budgets,
+# which counts from the reference register's early arrival and so reads them
+# about 40 ps harsher than sign-off does (scan_out[33]: -31.5 ps).
+proc eco_from_block {end} {
+  set start [get_property $end startpoint]
+  if {[get_property $start is_port]} { return 0 }
+  set inst [get_property $start instance]
+  return [[[sta::sta_to_db_inst $inst] getMaster] isBlock]
+}
+
 set changed 0
 set tried 0
 for {set round 1} {$round <= 3} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
-    -slack_max $margin -sort_by_slack]
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack] {
+    if {![get_property [get_property $end endpoint] is_port]} { lappend ends $end $margin }
+  }
+  foreach end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 400 -endpoint_path_count 1 \
+    -slack_max $port_margin -sort_by_slack] {
+    if {[eco_from_block $end]} { lappend ends $end $port_margin }
+  }
   set gained 0
-  foreach end $ends {
+  foreach {end end_margin} $ends {
     set start [get_property $end startpoint]
     set stop [get_property $end endpoint]
-    if {[get_property $stop is_port]} continue
-    set stop_inst [get_property $stop instance]
-    if {[get_property $stop_inst is_hierarchical] || [[[sta::sta_to_db_inst $stop_inst] getMaster] isBlock]} continue
+    if {![get_property $stop is_port]} {
+      set stop_inst [get_property $stop instance]
+      if {[get_property $stop_inst is_hierarchical] || [[[sta::sta_to_db_inst $stop_inst] getMaster] isBlock]} continue
+    }
     set stop_name [get_full_name $stop]
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
@@ -99,7 +123,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set cell [get_property $inst ref_name]
       if {[string match *DFF* $cell] || [string match ICG* $cell] || [string match SDF* $cell]} continue
       set before [eco_end_slack $stop_name]
-      if {$before >= $margin} break
+      if {$before >= $end_margin} break
       set tns_before [eco_tns]
       set hold_floor [expr {min([eco_worst_hold], $hold_margin)}]
       set best $cell
@@ -123,7 +147,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
-  puts "ECO: round $round, [llength $ends] ends within $margin ps, $changed cells changed so far, $tried tries"
+  puts "ECO: round $round, [expr {[llength $ends] / 2}] ends within their margins, $changed cells changed so far, $tried tries"
   if {!$gained} break
 }
 
