@@ -309,16 +309,19 @@ SIGNOFF_STEPS := final-slice views-slice signoff-slice \
 .PHONY: signoff signoff-slice signoff-top
 
 # Only a verdict of PASS passes the step; OPEN (every miss pending) fails it.
-# SIGNOFF_FLAGS=--release runs the release bars too, where nothing may be open.
+# SIGNOFF_FLAGS=--release runs the release bars too, where nothing may be
+# open; such a run compares its figures with runs/signoff.csv and can't
+# write it, so it runs without --record.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 signoff-slice: views-slice
 	mkdir -p build/signoff
-	signoff run signoff/zpad_slice.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) | tee build/signoff/zpad_slice.log
+	signoff run signoff/zpad_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) | tee build/signoff/zpad_slice.log
 	grep -q '^SIGNOFF PASS' build/signoff/zpad_slice.log
 
 signoff-top:
 	mkdir -p build/signoff
-	signoff run signoff/zpad_top.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) | tee build/signoff/zpad_top.log
+	signoff run signoff/zpad_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) | tee build/signoff/zpad_top.log
 	grep -q '^SIGNOFF PASS' build/signoff/zpad_top.log
 
 signoff:
