@@ -225,6 +225,38 @@ formal-footprint-fault:
 	cd tests/formal && ! sby -f -d $(CURDIR)/$(FORMAL_BUILD)/footprint_fault footprint_groups.sby fault
 	grep -q 'Assert failed' $(FORMAL_BUILD)/footprint_fault/logfile.txt
 
+# The run walker's surviving mutant (the PLANE match inverted in the logic of
+# interior_end) against the RTL: equal at every output for every legal
+# configuration, by k-induction; the fault allows a 16-sample face with no
+# guard, where the mutant's stale value reaches an output.
+.PHONY: formal-walker-plane formal-walker-plane-fault
+
+$(FORMAL_BUILD)/zpad_run_walker_plane_mutant.sv: rtl/zpad_run_walker.sv tests/formal/walker_plane_mutant.py
+	mkdir -p $(FORMAL_BUILD)
+	python3 tests/formal/walker_plane_mutant.py rtl/zpad_run_walker.sv $@
+
+formal-walker-plane: $(FORMAL_BUILD)/zpad_run_walker_plane_mutant.sv
+	cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_BUILD)/walker_plane_prove walker_plane.sby prove
+
+formal-walker-plane-fault: $(FORMAL_BUILD)/zpad_run_walker_plane_mutant.sv
+	cd tests/formal && ! sby -f -d $(CURDIR)/$(FORMAL_BUILD)/walker_plane_fault walker_plane.sby fault
+	grep -q 'failed assertion' $(FORMAL_BUILD)/walker_plane_fault/logfile.txt
+
+# The write combiner's surviving mutant (written_valid[1] held at 0 in slot
+# 30's term): port 1 records only rows from odd slots, proved by k-induction
+# from any state with every input free; the fault claims the same of port 0,
+# whose rows come from even slots.
+.PHONY: formal-combiner-written formal-combiner-written-fault
+
+formal-combiner-written:
+	mkdir -p $(FORMAL_BUILD)
+	cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_BUILD)/combiner_written_prove combiner_written.sby prove
+
+formal-combiner-written-fault:
+	mkdir -p $(FORMAL_BUILD)
+	cd tests/formal && ! sby -f -d $(CURDIR)/$(FORMAL_BUILD)/combiner_written_fault combiner_written.sby fault
+	grep -q 'failed assertion' $(FORMAL_BUILD)/combiner_written_fault/logfile.txt
+
 # UNIT BENCHES
 DATAPATH_UNITS := coefficient_table tap_fold align filter reciprocal projection
 datapath_rtl = $(if $(filter tap_fold,$1),rtl/zpad_tap_fold.sv rtl/zpad_coefficient_table.sv,$(if $(filter projection,$1),rtl/zpad_projection.sv rtl/zpad_reciprocal.sv,rtl/zpad_$1.sv))
@@ -271,7 +303,7 @@ early-top:
 
 # TEST
 # Every step runs even when an earlier one fails, and the count closes the run.
-TEST_STEPS := model-test ir-path-test formal-footprint formal-footprint-fault unit-datapath slice-unit unit-top bench-slice bench-top bench-sim-faults \
+TEST_STEPS := model-test ir-path-test formal-footprint formal-footprint-fault formal-walker-plane formal-walker-plane-fault formal-combiner-written formal-combiner-written-fault unit-datapath slice-unit unit-top bench-slice bench-top bench-sim-faults \
               place-slice check-floorplan-slice check-floorplan-faults early-slice final-slice \
               views-slice equiv-slice synth-top floorplan-top place-top check-floorplan-top measure-top \
               early-top cts-top grt-top route-top eco-top final-top equiv-top measure-final \
