@@ -172,9 +172,30 @@ runs the twelve runs against each. Six mutants survived the first draw. The
 addresses held back half of the time, which kills two of them. Of the
 others, two were shown to change no output by proofs run once on the RTL of
 that commit (SymbiYosys k-induction and a Yosys SAT check from any state).
-The proofs are not kept in the repository and were not run again. The
-sequencer mutant was shown equal at every output while its sample is valid;
-that the lane ignores an invalid sample rests on reading the RTL.
+Both proofs are now kept and run in ``make test``:
+
+- ``make formal-walker-plane`` compares the run walker with a copy that
+  ``tests/formal/walker_plane_mutant.py`` makes of it with the mutation (the
+  ``PLANE`` match inverted in the logic of ``interior_end``, so that it loads
+  in every other state and holds in ``PLANE``), from the same reset, for
+  every configuration that the parser accepts, held from start on. Every
+  output is equal at every cycle, by k-induction at depth 4, with the
+  assertions that make it inductive: the copies' other registers equal, the
+  tile counts those of the current plane, and ``PLANE`` entered at row 0 of
+  face 0, where ``side_row`` is false since G_p is at least 16.
+  ``make formal-walker-plane-fault`` allows a 16-sample face with no guard
+  and compares the outputs alone; the stale value reaches an output at step
+  50, and the check fails as it should.
+- ``make formal-combiner-written`` proves on the write combiner, with every
+  input free, from any state, that ``written_valid[1]`` implies bit 0 of
+  ``written_slot[1]``: port 1 takes rows only from odd slots. Slot 30's
+  term under the mutant needs ``written_slot[1] == 30``, so the mutant
+  changes nothing. ``make formal-combiner-written-fault`` claims the same of
+  port 0, whose rows come from even slots, and fails at step 7.
+
+The sequencer mutant was shown equal at every output while its sample is
+valid, by a proof that was not kept; that the lane ignores an invalid sample
+rests on reading the RTL.
 
 The status mutant changes only when a completion word waits. With the stuck
 bit the reservation count reads 1 or 3, never 0, so a finished pad command
@@ -265,13 +286,14 @@ the skid request stuck at 0                ``reset``          the skid entry, wh
 multiply slice stuck at 0                  ``reset``          lies within 32 of a rounding step, first
                                                               reached at N 1216, G 64
 ``zpad_run_walker.sv:68``, ``PLANE``       no output          the stale value is read only where
-match inverted                             changes (proof)    ``side_row`` is false, since G is at
-                                                              least 32
+match inverted                             changes (kept      ``side_row`` is false, since G is at
+                                           proof)             least 32
 ``zpad_write_combiner.sv:220``,            no output          port 1 only takes rows from odd slots,
-``written_valid[1]`` for slot 30           changes (proof)    so the term is always false
+``written_valid[1]`` for slot 30           changes (kept      so the term is always false
+                                           proof)
 ``zpad_lane_sequencer.sv:62``, a word      equal while        ``column`` is loaded with 0 by the take
 register's reset removed                   valid (proof, in   that raises ``sample_valid``
-                                           part)
+                                           part, not kept)
 ``zpad_status.sv:66``, ``reserved[0]``     survives (timing   a waiting completion word leaves one
 stuck at 1                                 and order)         cycle late, or after a packet's word
                                                               that closed in its cycle of acceptance,
@@ -320,28 +342,58 @@ synchronizer, and any fault at the top level.
 Flat timing
 -----------
 
-``scripts/flat_timing.tcl`` times the whole die from the final netlists and
-extracted parasitics of both levels' sign-off runs, with each slice
-instance's parasitics read under its path, in func and shift mode at SS and
-FF. A miss passes only where ``signoff/pending`` lists it under the check's
+``scripts/flat_timing.tcl`` times the whole die in func and shift mode at SS
+and FF, in OpenSTA, the timer that the sign-off command runs, from the final
+netlists of both levels' sign-off runs and one parasitics file of the whole
+die. A miss passes only where ``signoff/pending`` lists it under the check's
 own key, and a missing or partial parasitics file fails.
 
-It times each arc from its Liberty table alone, as the sign-off command's
-timer does; the timer it runs in can also slow a gate whose inputs carry one
-signal, as switching together, and that reading is reported last, for
-information only (run AE of ``runs/closure_04.rst``: setup -39.3 ps and hold
--3.9 ps at SS in func mode under that model, which sign-off does not use).
-The report also gives the mean clock arrival of the top's registers, of the
+``scripts/flat_spef.py`` writes that file from the two levels' extracted
+parasitics: each net of the top carries, behind every slice pin that it
+reaches, the slice's own wires and loads, with the pin as an inner node, and
+each slice's inner nets stand under the instance's name. Read level by
+level, with each slice's file under its instance, the timer keys a net's
+parasitics by the highest net that it reaches, and the slice's half of every
+net that crosses into a slice went unannotated. The stitcher moves each
+coupling capacitor to ground at its net's own node, as the timer reduces it
+with its default coupling factor of one.
+
+- ``tests/cases/flat_spef_cases.py`` (``make flat-spef-cases``, in ``make
+  test``) stitches a small top with two copies of a small block and reads
+  the result with a reader of its own: every net's capacitance adds up to
+  its total, every node is reached through its resistors from its driver,
+  the top's nets reach the blocks' loads and no capacitance is lost or
+  counted twice. Nine bad inputs each stop the stitcher with their message
+  (a missing port net, a coupling capacitor on neither of its nets, units
+  that differ, a file cut inside a net, the top given as the block, a port
+  on two nets, a net on two ports, a pin on two nets of the top, an unread
+  line). The reader failed once on the case's own first draft, whose top
+  net total did not add up.
+- ``tests/cases/flat_spef_identity.py`` (``make flat-spef-identity``, a step
+  of ``make signoff``) times the top alone, each slice as its timing view,
+  from its own parasitics and from the stitcher's rewrite of them: on run
+  05's top all 65,400 ends agree to 0.0000 ps. A copy without any coupling
+  capacitor moves the worst end by 256.8 ps, and the test says so, so the
+  comparison is seen to fail.
+
+The report gives the mean clock arrival of the top's registers, of the
 slices' and of the die, from which the port budgets count flat, and how many
 setup ends between registers fail.
 
-Two limits of the check. Its timer counts a port's budget from the reference
-register's early arrival, with reconvergence credit for the shared tree only,
-where sign-off's timer counts from the late arrival; flat, the reference is a
-slice's register, and output ports read about 25 ps harsher than sign-off
-would read them (the flat row in ``signoff/pending``). And the check reads
-each slice from the slice's own sign-off parasitics, not from one extraction
-of the whole die.
-``tests/cases/flat_timing_faults.py`` plants a heavy net, a short period,
-missing, swapped and cut parasitics, an unknown cell and an empty slice; each
-fails the check.
+The router's timer reads the same die in seconds, and its reading is kept
+for information only (``make flat-timing-router``): it counts a port's
+budget given with ``-reference_pin`` from the reference register's early
+arrival, with reconvergence credit for the shared tree only, where
+sign-off's timer counts from the late arrival, and reads output ports about
+40 ps harsher at the top alone (``scan_out[33]`` of run AE: -31.5 ps against
++11.8 ps at sign-off); by default it also slows a gate whose inputs carry
+one signal, as switching together. Its readings of the flat die are in
+``runs/closure_04.rst`` and ``runs/closure_05.rst``.
+
+One limit: the check reads each slice from the slice's own sign-off
+parasitics, not from one extraction of the whole die, so the coupling
+between a slice's wires and the top's wires above it is in neither file.
+
+``tests/cases/flat_timing_faults.py`` (``make flat-timing-faults``) plants a
+heavy net, a short period, missing, swapped and cut parasitics, an unknown
+cell, an empty slice and a pending row left behind; each fails the check.

@@ -50,6 +50,10 @@ flat (AE)         both   routed   -30.2     -3.01     +3.9      n/a       n/a   
 signoff_slice_05  slice  routed   +15.3     0.00      +8.0      0         33,376      d6674b9
 signoff_top_05    top    routed   +2.4      0.00      +0.1      0         172,273     d6674b9
 flat_05           both   routed   -30.2     -3.01     +3.9      n/a       n/a         d6674b9
+closure_05 (AF)   both   routed   -1.5      -0.00     +3.7      n/a       n/a         4b15ab7
+closure_05 (AG)   top    routed   +2.4      0.00      +0.1      0         172,273     95d6779
+                                                                (flow)
+flat (AG)         both   routed   +2.4      0.00      +3.9      n/a       n/a         95d6779
 ================  =====  =======  ========  ========  ========  ========  ==========  =======
 
 The ``closure_03`` rows were laid out from working copies between commits
@@ -60,6 +64,11 @@ placed again in commit 1ed6140 (the record's stopped whole run).
 The ``closure_04`` rows were laid out from working copies between commits
 931111d and d6674b9; run AE's design and flow are commit d6674b9, and its flat
 row is read by tables alone with the clock arrival report of that commit.
+
+Run AF is flat timing of run 05's layouts in sign-off's timer, with the flat
+check of commit 4b15ab7; run AG is the top laid out again from run 05's
+routed database with the sizing ECO of commit 95d6779
+(``closure_05.rst``). The flat rows before AF come from the router's timer.
 
 The runs of record (``signoff_*_05``) come from ``make signoff`` in a clean
 checkout, with 12 threads for the layouts; CI runs both
