@@ -114,11 +114,23 @@ Flat setup and hold are met in both modes at both corners. The worst flat
 setup end is the same as the top's own (``s3_face_address[38]``, +2.38 ps).
 The flat row in ``signoff/pending`` is removed.
 
+The flat check's fault cases, run in sign-off's timer on run AG's layout,
+each fail as they should (10 of 10, ``make flat-timing-faults``, 18 minutes
+with three side by side), and ``make flat-spef-identity`` on run AG's top
+agrees at all 65,400 ends to 0.0000 ps.
+
+The router's reading of run AG, for information (``make
+flat-timing-router``, per level, inputs that carry one signal timed apart):
+setup -18.6 ps on 523 ends in func mode at SS, all at ports, and +90.9,
++93.2 and +361.5 ps at the other three; hold +4.0 ps at SS and +5.2 ps at
+FF. With inputs switching together it reads setup -37.2 ps and hold -3.8 ps
+at SS. Neither reading is judged.
+
 What is left open
 -----------------
 
 - The margins: setup +2.4 ps at SS in the write combiner's address pipeline
   and hold +0.1 ps at FF at the W channel's ready input, at the top and
   flat alike.
-- The router's reading of the flat die stays harsher at output ports, for
-  the reason above; it is not judged.
+- The router's reading of the flat die stays harsher at output ports
+  (-18.6 ps on 523 ends), for the reason above; it is not judged.
