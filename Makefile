@@ -257,6 +257,17 @@ formal-combiner-written-fault:
 	cd tests/formal && ! sby -f -d $(CURDIR)/$(FORMAL_BUILD)/combiner_written_fault combiner_written.sby fault
 	grep -q 'failed assertion' $(FORMAL_BUILD)/combiner_written_fault/logfile.txt
 
+# The clock pin's insertion delay in the timing views of both levels, for a
+# rising edge at a 20 ps transition (the slice's from make views-slice, the
+# top's from make handoff).
+CLOCK_VIEWS = $(foreach level,zpad_slice zpad_top,$(foreach pair,SS:slow TT:typical FF:fast, \
+  $(level):$(firstword $(subst :, ,$(pair))):$(if $(filter zpad_slice,$(level)),$(SLICE_FINAL_VIEWS),build/handoff/zpad_top)/$(level)_$(lastword $(subst :, ,$(pair))).lib))
+
+.PHONY: clock-insertion
+
+clock-insertion:
+	python3 scripts/clock_insertion.py $(CLOCK_VIEWS)
+
 # UNIT BENCHES
 DATAPATH_UNITS := coefficient_table tap_fold align filter reciprocal projection
 datapath_rtl = $(if $(filter tap_fold,$1),rtl/zpad_tap_fold.sv rtl/zpad_coefficient_table.sv,$(if $(filter projection,$1),rtl/zpad_projection.sv rtl/zpad_reciprocal.sv,rtl/zpad_$1.sv))
