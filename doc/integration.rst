@@ -8,8 +8,10 @@ port to memory, two AXI4-Stream ports to the command processor and 40 scan
 chains. The chip sees only the top. The slice is handed over as well, so that
 the chip can time and analyze the block flat.
 
-Neither level is signed off yet. The open items and their figures are in the
-project's overview (Zeunerite-PAD, Status).
+Both levels are signed off at the release bars of the sign-off command, and
+the block meets timing flat (runs signoff_slice_06 and signoff_top_06, from
+commit 17fd72f, release 1.0). What stays open is in the project's overview
+(Zeunerite-PAD, Status).
 
 The handoff
 -----------
@@ -34,7 +36,7 @@ File                          Content
 ``LEVEL_virus.saif``          switching activity of the power virus
 ============================  ==================================================
 
-We write each timing view in a session of its own, from parasitics that are
+Each timing view is written in a session of its own, from parasitics that are
 extracted, written as SPEF and read back, and from constraints without port
 drivers or clock uncertainty. A driver on ``clk`` would otherwise be counted
 into every arc, and a second corner in memory gives the fast view the slow
@@ -55,16 +57,17 @@ the spine, on M7, about 292.5 um from the west edge.
 The insertion delay below is the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the ``clk`` pin in each timing view, for a rising
 edge with a 20 ps transition at the pin. The falling edge is 7 to 17 ps
-later, and the design uses only the rising edge. These figures come from a
-test build, the final slice and a routed top before fill, and will be
-replaced by those of the run of record.
+later, and the design uses only the rising edge. These figures come from
+the layouts of run 06 (signoff_slice_06, signoff_top_06): the slice's views
+of ``make views-slice`` and the top's of ``make handoff``, read by ``make
+clock-insertion`` (``scripts/clock_insertion.py``).
 
 =====  ======  ===============  ===============
 Level  Corner  Min (ps)         Max (ps)
 =====  ======  ===============  ===============
-top    SS      335.0            404.4
-top    TT      252.9            311.8
-top    FF      206.2            260.4
+top    SS      336.8            399.9
+top    TT      255.8            310.1
+top    FF      209.4            258.6
 slice  SS      220.6            279.3
 slice  TT      167.8            215.6
 slice  FF      137.2            179.2
@@ -76,9 +79,9 @@ gates well ahead of its registers (Zeunerite-PAD, Status). After the tree is
 built, the branch that reaches only the top's registers is delayed by one
 buffer, so that the mean arrival of the top's registers meets that of the
 slices' registers, and with it the die's mean, from which the port budgets
-count (``flow/top/clock_align.tcl``; run AE of ``runs/closure_04.rst``, timed
-flat: 380.4 against 380.1 ps at SS, 234.2 against 242.6 ps at FF). A chip
-that times the block flat should find the ports' reference there.
+count (``flow/top/clock_align.tcl``; timed flat in run 06: 380.2 against
+380.0 ps at SS, 234.1 against 242.4 ps at FF). A chip that times the block
+flat should find the ports' reference there.
 
 Reset
 -----
@@ -145,7 +148,7 @@ Power
 -----
 
 The block has one supply, VDD (0.7 V at TT, 0.63 V at SS), and its ground,
-VSS. We assume flip-chip bumps that alternate VDD and VSS on a 50 um
+VSS. The analysis assumes flip-chip bumps that alternate VDD and VSS on a 50 um
 checkerboard over the whole die, 55 bumps in all, so that each rail's bumps
 lie 100 um apart along a row or a column. Each bump has a 16 um pad and feeds
 its rail's M9 straps under that pad. The top's drop analysis is fed at points
@@ -207,7 +210,7 @@ Port           Dir    Use
 =================  ========  ===============================================
 Chains             Count     Length
 =================  ========  ===============================================
-0 to 7             8         the top's own, 1,776 to 1,777 flops
+0 to 7             8         the top's own, 1,842 flops each
 ``8 + 8s + k``     32        chain ``k`` of slice ``s``, 1,990 or 1,991 flops
 =================  ========  ===============================================
 
@@ -246,7 +249,7 @@ derate in place of a slow and a fast view. So these figures are estimates:
 
 - the power on the virus run, 73.6 mW a slice and 338.7 mW for the block at
   TT, of which the SRAMs take 33.3 mW a slice (runs of record
-  signoff_slice_05 and signoff_top_05)
+  signoff_slice_06 and signoff_top_06)
 - the static drop, which follows that power
 - the timing of every path into or out of an SRAM, at every corner
 

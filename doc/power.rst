@@ -7,10 +7,12 @@ and the slices' M6 supply pins. The specification (Power grid) gives the grid
 of each level and the split of the drop limit: 3% per rail at 1.25 times the
 virus power, which is 2.4% at the virus power, shared as 2.0% for the top and
 0.4% for the slice. This note gives the results of the runs of record of
-``make signoff`` in a clean checkout of commit d6674b9 (run records Slice,
-whole sign-off run 05 and Top, whole sign-off run 05). The slice's layout is
-that of run 03, and the top's drop equals run 03's and run 04's to the
-microvolt, at the same places.
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+17fd72f, release 1.0 (run records Slice, whole sign-off run 06 and Top, whole
+sign-off run 06). The slice's layout is that of run 03, and the top's drop
+equals that of runs 03, 04 and 05 to the microvolt, at the same places; run
+06's top differs from run 05's only by 28 buffers sized up on the scan
+outputs.
 
 Every power and drop figure below rests on the SRAMs' typical-only Liberty
 (``fakeram_256x128``, 33.3 mW of the slice's 73.6 mW), so all of them are
@@ -53,7 +55,7 @@ figures):
 Level    Setup, SS       Hold, FF
 =======  ==============  =============
 slice    +15.3 ps        +8.0 ps
-top      +2.4 ps         +0.1 ps
+top      +2.4 ps         +0.101 ps
 =======  ==============  =============
 
 

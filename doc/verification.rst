@@ -329,7 +329,7 @@ input after the traced length and polarity, and never unknown.
 Level  Chains                  Lengths
 =====  ======================  ==============================
 slice  8                       1,990 and 1,991 (15,925 flops)
-top    8 own and 32 of the     1,493 to 1,494 own; the slice
+top    8 own and 32 of the     1,842 each own; the slice
        slices                  chains pass through buffers
 =====  ======================  ==============================
 

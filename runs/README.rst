@@ -54,6 +54,9 @@ closure_05 (AF)   both   routed   -1.5      -0.00     +3.7      n/a       n/a   
 closure_05 (AG)   top    routed   +2.4      0.00      +0.1      0         172,273     95d6779
                                                                 (flow)
 flat (AG)         both   routed   +2.4      0.00      +3.9      n/a       n/a         95d6779
+signoff_slice_06  slice  routed   +15.3     0.00      +8.0      0         33,376      17fd72f
+signoff_top_06    top    routed   +2.4      0.00      +0.1      0         172,273     17fd72f
+flat_06           both   routed   +2.4      0.00      +3.9      n/a       n/a         17fd72f
 ================  =====  =======  ========  ========  ========  ========  ==========  =======
 
 The ``closure_03`` rows were laid out from working copies between commits
@@ -70,10 +73,12 @@ check of commit 4b15ab7; run AG is the top laid out again from run 05's
 routed database with the sizing ECO of commit 95d6779
 (``closure_05.rst``). The flat rows before AF come from the router's timer.
 
-The runs of record (``signoff_*_05``) come from ``make signoff`` in a clean
-checkout, with 12 threads for the layouts; CI runs both
-with 8, so its figures can differ a little from these. ``signoff.csv`` holds
-the figures that the sign-off command compares its runs with (``--record``).
+The runs of record (``signoff_*_06``, release 1.0) come from ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of commit 17fd72f, with 12
+threads for the layouts; CI runs both with 8, so its figures can differ a
+little from these. ``signoff.csv`` holds the figures that the sign-off
+command compares its runs with; a release run can't write it, so it holds
+run 05's, which run 06's match within the ``record`` check's 2%.
 
 Later RTL changes need a reason from a report, a review or a failing test,
 recorded here. Two have been made since the RTL freeze at 8a5daa1: commit
