@@ -91,3 +91,15 @@ Flat timing is met in both modes at both corners. The router's reading of
 the same layout, for information only, is in ``closure_05.rst`` (run AG):
 setup -18.6 ps at output ports in func mode at SS, from its harsher reading
 of port budgets given with a reference pin.
+
+Handoff
+-------
+
+``make handoff`` in the same checkout, after ``make signoff``, wrote all 22
+files of both levels into ``build/handoff`` from run 06's layouts in 28
+minutes, the virus runs on both final netlists included (``BENCH PASS``,
+37,716 cycles of the pad command on the top's netlist, as in the sign-off
+bench). ``make clock-insertion`` read the clock pin's insertion delay from
+the slice's views and the top's views of that handoff: 336.8 to 399.9 ps at
+SS, 255.8 to 310.1 ps at TT and 209.4 to 258.6 ps at FF for the top, at a
+20 ps rising edge (``doc/integration.rst``).
