@@ -257,6 +257,25 @@ formal-combiner-written-fault:
 	cd tests/formal && ! sby -f -d $(CURDIR)/$(FORMAL_BUILD)/combiner_written_fault combiner_written.sby fault
 	grep -q 'failed assertion' $(FORMAL_BUILD)/combiner_written_fault/logfile.txt
 
+# The lane sequencer's surviving mutant (column's reset removed) against the
+# RTL from the same start, by k-induction with every input free. After reset,
+# every output but sample_column, sample_first and sample_x[3:0] is equal at
+# every cycle, and those three are equal while sample_valid is set. The fault
+# claims sample_column equal while sample_valid is low as well. The .sby file
+# finds the mutant through FORMAL_BUILD in the environment.
+.PHONY: formal-sequencer-column formal-sequencer-column-fault
+
+$(FORMAL_BUILD)/zpad_lane_sequencer_column_mutant.sv: rtl/zpad_lane_sequencer.sv tests/formal/sequencer_column_mutant.py
+	mkdir -p $(FORMAL_BUILD)
+	python3 tests/formal/sequencer_column_mutant.py rtl/zpad_lane_sequencer.sv $@
+
+formal-sequencer-column: $(FORMAL_BUILD)/zpad_lane_sequencer_column_mutant.sv
+	cd tests/formal && FORMAL_BUILD=$(CURDIR)/$(FORMAL_BUILD) sby -f -d $(CURDIR)/$(FORMAL_BUILD)/sequencer_column_prove sequencer_column.sby prove
+
+formal-sequencer-column-fault: $(FORMAL_BUILD)/zpad_lane_sequencer_column_mutant.sv
+	cd tests/formal && ! FORMAL_BUILD=$(CURDIR)/$(FORMAL_BUILD) sby -f -d $(CURDIR)/$(FORMAL_BUILD)/sequencer_column_fault sequencer_column.sby fault
+	grep -q 'failed assertion' $(FORMAL_BUILD)/sequencer_column_fault/logfile.txt
+
 # The clock pin's insertion delay in the timing views of both levels, for a
 # rising edge at a 20 ps transition (the slice's from make views-slice, the
 # top's from make handoff).
@@ -314,7 +333,7 @@ early-top:
 
 # TEST
 # Every step runs even when an earlier one fails, and the count closes the run.
-TEST_STEPS := model-test ir-path-test formal-footprint formal-footprint-fault formal-walker-plane formal-walker-plane-fault formal-combiner-written formal-combiner-written-fault unit-datapath slice-unit unit-top bench-slice bench-top bench-sim-faults \
+TEST_STEPS := model-test ir-path-test formal-footprint formal-footprint-fault formal-walker-plane formal-walker-plane-fault formal-combiner-written formal-combiner-written-fault formal-sequencer-column formal-sequencer-column-fault unit-datapath slice-unit unit-top bench-slice bench-top bench-sim-faults \
               place-slice check-floorplan-slice check-floorplan-faults early-slice final-slice \
               views-slice equiv-slice synth-top floorplan-top place-top check-floorplan-top measure-top \
               early-top cts-top grt-top route-top eco-top final-top equiv-top measure-final \

@@ -172,7 +172,8 @@ runs the twelve runs against each. Six mutants survived the first draw. The
 addresses held back half of the time, which kills two of them. Of the
 others, two were shown to change no output by proofs run once on the RTL of
 that commit (SymbiYosys k-induction and a Yosys SAT check from any state).
-Both proofs are now kept and run in ``make test``:
+Both proofs are now kept and run in ``make test``, with a third for the
+sequencer mutant:
 
 - ``make formal-walker-plane`` compares the run walker with a copy that
   ``tests/formal/walker_plane_mutant.py`` makes of it with the mutation (the
@@ -193,9 +194,22 @@ Both proofs are now kept and run in ``make test``:
   changes nothing. ``make formal-combiner-written-fault`` claims the same of
   port 0, whose rows come from even slots, and fails at step 7.
 
-The sequencer mutant was shown equal at every output while its sample is
-valid, by a proof that was not kept; that the lane ignores an invalid sample
-rests on reading the RTL.
+- ``make formal-sequencer-column`` compares the lane sequencer with a copy
+  that ``tests/formal/sequencer_column_mutant.py`` makes of it with the reset
+  of ``column`` removed. Both copies run on a front clock gated as in the
+  lane and start from the same arbitrary state and the same reset, with
+  every input free. After reset, every output but ``sample_column``,
+  ``sample_first`` and the low four bits of ``sample_x`` is equal at every
+  cycle, and those three are equal whenever ``sample_valid`` is set, by
+  k-induction at depth 2. ``make formal-sequencer-column-fault`` claims
+  ``sample_column`` equal while ``sample_valid`` is low as well, and fails
+  at step 1, where the mutant's column has counted on through reset.
+
+The sequencer's proof stops at its outputs. The projection registers the
+sample position and tag whatever the value of ``sample_valid``, and that
+every later stage acts on them only under its own valid rests on reading the
+RTL. A proof over the whole lane, with the SRAMs' read data free, did not
+reach 40 steps of a bounded check in 10 minutes and was not kept.
 
 The status mutant changes only when a completion word waits. With the stuck
 bit the reservation count reads 1 or 3, never 0, so a finished pad command
@@ -292,8 +306,8 @@ match inverted                             changes (kept      ``side_row`` is fa
 ``written_valid[1]`` for slot 30           changes (kept      so the term is always false
                                            proof)
 ``zpad_lane_sequencer.sv:62``, a word      equal while        ``column`` is loaded with 0 by the take
-register's reset removed                   valid (proof, in   that raises ``sample_valid``
-                                           part, not kept)
+register's reset removed                   valid (kept        that raises ``sample_valid``
+                                           proof)
 ``zpad_status.sv:66``, ``reserved[0]``     survives (timing   a waiting completion word leaves one
 stuck at 1                                 and order)         cycle late, or after a packet's word
                                                               that closed in its cycle of acceptance,
