@@ -112,7 +112,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set stop_name [get_full_name $stop]
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
       set inst [get_property $pin instance]
       set db_inst [sta::sta_to_db_inst $inst]
       if {[[$db_inst getMaster] isBlock]} continue
