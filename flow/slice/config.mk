@@ -75,12 +75,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export FLOW_ROOT = $(PROJECT_DIR)
-# Flat timing reads hold between the slice's own registers exactly as the
-# slice alone does (every end under 15 ps at FF in all four slices), so the
-# slice keeps the top's 4 ps, which covers the router's reading against
-# sign-off's. With 10 ps the hold buffers were 6.1% of the placed cells.
-export HOLD_SLACK_MARGIN = 4
-export FLOW_HOLD_MARGIN = 4
+# Flat timing reads hold inside the slice 4 to 6 ps worse than the slice
+# alone, so the slice keeps 10 ps of hold in hand.
+export HOLD_SLACK_MARGIN = 10
+export FLOW_HOLD_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
