@@ -127,7 +127,10 @@ Budgets
      - A 10 um north band cannot carry the frame port to the spine.
      - high
      - A 20 um band, frame pins within 50 um of the spine.
-     - global route of the top; floorplan check of pin sides
+     - global route of the top (the band's horizontal overflow is 776
+       tracks, and about 4,200 more lie on vertical edges under the band at
+       the spine's head, open in ``runs/closure_06.rst``); floorplan check
+       of pin sides
    * - B2
      - A single-stage vertical filter needs about 835 ps at SS.
      - high

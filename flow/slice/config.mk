@@ -75,8 +75,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export FLOW_ROOT = $(PROJECT_DIR)
-# Flat timing reads hold inside the slice 4 to 6 ps worse than the slice
-# alone, so the slice keeps 10 ps of hold in hand.
+# The slice keeps 10 ps of hold in hand. Flat timing reads hold between the
+# slice's own registers exactly as the slice alone does, and 4 ps cut the hold
+# buffers from 6.1% to 4.9% of the cells, but the top laid out on that slice
+# missed setup at the frame port (runs/closure_06.rst).
 export HOLD_SLACK_MARGIN = 10
 export FLOW_HOLD_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
