@@ -66,8 +66,12 @@ Clock checks (partial)          pass             pass
 The top on that slice
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top is laid out anew on each slice's views, and with run D's slice
-(run E) it missed setup at SS, where release 1.0 had met it by 2.4 ps::
+The top is laid out anew on each slice's views. Run D's slice keeps its
+abstract exactly, and its mean register latency moves by 0.8 ps, but its
+port arcs move with the placement of its port logic: the largest change in
+any table of a pin's arcs at SS is 52.8 ps (``fill_data[108]``), and 11.8 ps
+at the median of the 731 pins. On that slice (run E) the top missed setup at
+SS, where release 1.0 had met it by 2.4 ps::
 
     fail setup/func/SS: -0.02054 ns (at least 0), m_axi_wready to u_write_combiner.u_w_channel.shown_copy[5]$_DFF_P_/D; 129 of 31955 endpoints miss
     fail output_setup/func/SS: -0.005784 ns (at least 0), u_write_combiner.u_w_channel.shown_copy[2]$_DFF_P_/QN to m_axi_wdata[15]; 2 of 742 endpoints miss
