@@ -102,12 +102,18 @@ E6   registers behind missing inputs,  204    -18.0 ps, 66 ends     -0.25 ps
      outputs below -60 ps                     (``field_error``)
 ===  ================================  =====  ====================  ==================
 
-Each ECO met the two output ports and narrowed the W channel's miss (run E:
-33 of its ends, the worst at -20.5 ps; runs E4 to E6: 45, 25 and 24 ends,
-the worst at -17.5, -9.3 and -8.5 ps), and brought a worse miss elsewhere:
-the edits took in hundreds of the frame port's read data registers, and the
-reroute after them (up to 1,250 tracks of overflow against 20) lengthened
-the write combiner's address nets and the parser's checks. The runs were stopped as
+The misses of run E were not the W channel's alone. Of its 131 ends, 52
+were the band's read data registers behind ``m_axi_rdata`` (-5.9 ps), 19 the
+``shown_copy`` registers (-20.5 ps), and the rest lay in the W channel's
+``head_copy`` (-8.3 ps), the combiner's ``g_pair`` registers (-14.5 ps), the
+dispatcher's segment end (-9.0 ps) and the first stage of the combiner's
+address pipeline (-15.9 ps), all of which release 1.0 met. Each ECO met the
+two output ports and the read data registers and narrowed the
+``shown_copy`` miss to -8.5 to -9.3 ps, but none closed the other
+groups, and the larger edits made some worse: the reroute after run E4's
+556 edits (1,250 tracks of overflow, against 20 after run E's) took the
+address pipeline's stage 1 to -51.0 ps, and run E6 brought the parser's
+``field_error`` to -18.0 ps. The runs were stopped as
 not converging, the slice keeps 10 ps, and the ECO script is as in release
 1.0 but for one fault that run E found: a path whose last buffer misses
 after every size reaches the output port as a point of its own, and the
@@ -115,9 +121,9 @@ stage stopped there. Ports are now passed over like inputs, which changes
 nothing on a run that reached its end before.
 
 Open: the hold buffers stay at 6.1% of the slice's cells. The margin that
-would bring them under 5% is known and measured, and what stands in the way
-is the top's thin margins at the frame port, where a new slice view
-reshuffles the top's layout.
+would bring them under 5% is known and measured. What stands in the way is
+the top's thin margin: it is laid out anew on each slice view, and on run
+D's it lost 6 to 20 ps in six groups of paths that release 1.0 met.
 
 Top global route overflow
 -------------------------
