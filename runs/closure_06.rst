@@ -144,7 +144,12 @@ SRAMs close M1 to M4 over half of the spine's width there, and the band
 above the spine holds its cells at 60 to 90% of the rows after placement
 and 88 to 99% after the tree's buffers and the hold repair: 1,004 of the
 frame port's 1,218 pins lie in the 80 um over the spine, and the rest in two
-clusters at the ends of their reach.
+clusters at the ends of their reach. By the nets that the congestion report
+names for each overflowed edge, 4,673 of the 5,013 tracks lie on edges that
+carry a net of the W channel and 3,526 on edges that carry a net of the fill
+broadcast or of the read data, so the 512-bit broadcast meets the overflow
+where it crosses the spine's head beside the write data, and routes there
+with no marker only in detailed routing.
 
 Three attempts
 ~~~~~~~~~~~~~~
