@@ -88,6 +88,9 @@ module zpad_cmd_parser (
   // can hold tready low without a combinational path from tdata to tready. A beat
   // that follows a transfer is unknown and is held whenever it might be a pad
   // command during a pad command, or a last beat while the status queue is full.
+  // A pad command counts as running from the cycle it is taken: while its first
+  // beat is on the bus, while that beat is in the input register, while pad_start
+  // is set, and from then on while the dispatcher reports pad_running.
   logic known_next;
   logic first_next;
   logic pad_next;
@@ -98,8 +101,9 @@ module zpad_cmd_parser (
   assign known_next    = s_axis_cmd_tvalid & ~transfer;
   assign first_next    = transfer ? s_axis_cmd_tlast : bus_first;
   assign pad_next      = s_axis_cmd_tdata[63:60] == OPCODE_PAD;
-  assign pad_in_flight = (beat_valid & beat_first & (beat_data[63:60] == OPCODE_PAD))
-                       | (transfer & bus_first & pad_next);
+  assign pad_in_flight = (transfer & bus_first & pad_next)
+                       | (beat_valid & beat_first & (beat_data[63:60] == OPCODE_PAD))
+                       | pad_start;
   assign pad_block     = first_next & (pad_running | pad_in_flight) & (~known_next | pad_next);
   assign queue_block   = ~status_room_next & (~known_next | s_axis_cmd_tlast);
 
@@ -395,6 +399,11 @@ module zpad_cmd_parser (
   end
 
   // CHECKS
+  // A pad command's first beat is never decoded while an earlier pad runs or starts,
+  // so pad_tag and the active configuration hold for the whole of a pad.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
+                   !(beat_valid && (state == FIRST) && (opcode == OPCODE_PAD) && (pad_running || pad_start)));
+
   // Case equality, since active and its copies hold x until the first configuration.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
                    slice_active === {4{active[162:0]}});

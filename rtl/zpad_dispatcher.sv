@@ -247,4 +247,7 @@ module zpad_dispatcher (
   // CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(state));
 
+  // A pad command starts only while no earlier one runs.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pad_start |-> state[IDLE]);
+
 endmodule

@@ -3,7 +3,6 @@ module zpad_port_channel #(
   parameter int WIDTH     = 42,
   parameter int DEPTH     = 7,
   parameter int TAG_WIDTH = 1,
-  parameter bit USE_MARK  = 1'b0,   // data bit 0 marks items that wait for gate_open
   parameter bit CLOCK_GATE = 1'b0
 ) (
   input  logic                 clk,
@@ -22,8 +21,6 @@ module zpad_port_channel #(
   output logic [WIDTH-1:0]     out_data,
   input  logic                 out_ready,    // raw port input
 
-  input  logic                 gate_open,
-  output logic                 marked_load,
   output logic                 accepted,
   output logic [TAG_WIDTH-1:0] accepted_tag  // valid only with accepted
 );
@@ -196,49 +193,6 @@ module zpad_port_channel #(
     assign head_data[LOW +: BITS] = selected;
   end
 
-  // HEAD MARK
-  // The head's mark bit is registered from the next head as well, so that the load
-  // decision starts at a register and not behind the head select. The next head is
-  // the wire stage's next item while the band buffer stays empty, and otherwise the
-  // entry at the next read pointer, which the wire stage may be writing in this cycle.
-  logic head_mark_q;
-  logic mark_next;
-
-  if (USE_MARK) begin : g_mark
-    (* keep *) logic mark_if_load;
-    (* keep *) logic mark_if_keep;
-
-    always_comb begin
-      mark_if_load = push_valid ? push_data[0] : wire_data[0];
-      mark_if_keep = mark_if_load;
-      if (!select_if_load[DEPTH]) begin
-        mark_if_load = 1'b0;
-        for (int i = 0; i < DEPTH; i++) begin
-          if (read_ptr_inc == PTR_WIDTH'(i)) begin
-            mark_if_load = (wire_valid && (write_ptr == PTR_WIDTH'(i))) ? wire_data[0] : buffer[i][0];
-          end
-        end
-      end
-      if (!select_if_keep[DEPTH]) begin
-        mark_if_keep = 1'b0;
-        for (int i = 0; i < DEPTH; i++) begin
-          if (read_ptr == PTR_WIDTH'(i)) begin
-            mark_if_keep = (wire_valid && (write_ptr == PTR_WIDTH'(i))) ? wire_data[0] : buffer[i][0];
-          end
-        end
-      end
-    end
-
-    assign mark_next = load_select ? mark_if_load : mark_if_keep;
-
-    always_ff @(posedge clk) begin
-      head_mark_q <= mark_next;
-    end
-  end else begin : g_no_mark
-    assign mark_next   = 1'b0;
-    assign head_mark_q = 1'b0;
-  end
-
   // OUTPUT STAGE
   // Two entries, one shown at the port and one spare, with a registered select. The
   // raw ready reaches only the select, the two valid flags and the returns, and an
@@ -250,24 +204,13 @@ module zpad_port_channel #(
   logic             shown;
   logic [WIDTH-1:0] entry [2];
   logic             head_valid;
-  logic             head_mark;
-  logic             head_loadable;
   logic             load_target;
   logic             transfer;
 
-  assign head_valid    = ~buffer_empty | wire_valid;
-  assign head_mark     = USE_MARK & head_mark_q;
-  assign head_loadable = head_valid & (~head_mark | gate_open);
-  assign load_output   = head_loadable & ~(output_valid & spare_valid);
-  assign load_select   = head_valid & (~head_mark | gate_open) & ~(output_valid & spare_valid);
-  assign load_target   = output_valid ? ~shown : shown;
-
-  // The marked load is written out from registers, apart from load_output and the
-  // tree that takes that to both entries, since it closes the W gate count's loop.
-  (* keep *) logic marked_load_direct;
-
-  assign marked_load_direct = head_valid & head_mark & gate_open & ~(output_valid & spare_valid);
-  assign marked_load        = marked_load_direct;
+  assign head_valid  = ~buffer_empty | wire_valid;
+  assign load_output = head_valid & ~(output_valid & spare_valid);
+  assign load_select = head_valid & ~(output_valid & spare_valid);
+  assign load_target = output_valid ? ~shown : shown;
 
   // The port-level valid gates the transfer only at the port itself. Inside, the reset
   // that follows two cycles later clears whatever a cycle with the port held low did.
@@ -370,15 +313,7 @@ module zpad_port_channel #(
                      head_copy[g] == ((DEPTH+1)'(1) << (buffer_empty ? (PTR_WIDTH+1)'(DEPTH) : {1'b0, read_ptr})));
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
-                   marked_load == (load_output & head_mark));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) load_select == load_output);
-
-  // The registered mark is the head's own mark bit whenever there is a head.
-  if (USE_MARK) begin : g_mark_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1)
-                     head_valid |-> (head_mark_q == head_data[0]));
-  end
 
   // An offered item stays offered and unchanged until the port takes it.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) (out_valid && !out_ready) |=> out_valid);

@@ -271,7 +271,6 @@ module zpad_top (
     .WIDTH      (42),
     .DEPTH      (9),
     .TAG_WIDTH  (1),
-    .USE_MARK   (1'b0),
     .CLOCK_GATE (1'b0)
   ) u_ar_channel (
     .clk              (clk),
@@ -285,8 +284,6 @@ module zpad_top (
     .out_valid        (m_axi_arvalid),
     .out_data         (ar_out),
     .out_ready        (m_axi_arready),
-    .gate_open        (1'b1),
-    .marked_load      (),
     .accepted         (),
     .accepted_tag     ()
   );

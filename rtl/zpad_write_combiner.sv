@@ -515,7 +515,6 @@ module zpad_write_combiner (
   logic        a_half_low;
   logic        a_half_high;
   logic        a_low_pair;
-  logic        a_burst_start;
   logic        a_burst_end;
   logic        a_run_end;
   logic [2:0]  a_run_count;
@@ -533,7 +532,6 @@ module zpad_write_combiner (
       a_half_low     <= half_low;
       a_half_high    <= half_high;
       a_low_pair     <= slot_low[0];
-      a_burst_start  <= burst_start;
       a_burst_end    <= burst_end;
       a_run_end      <= run_last_beat;
       a_run_count    <= run_count;
@@ -545,7 +543,6 @@ module zpad_write_combiner (
   logic        b_half_low;
   logic        b_half_high;
   logic        b_low_pair;
-  logic        b_burst_start;
   logic        b_burst_end;
   logic        b_run_end;
   logic [2:0]  b_run_count;
@@ -563,7 +560,6 @@ module zpad_write_combiner (
       b_half_low     <= a_half_low;
       b_half_high    <= a_half_high;
       b_low_pair     <= a_low_pair;
-      b_burst_start  <= a_burst_start;
       b_burst_end    <= a_burst_end;
       b_run_end      <= a_run_end;
       b_run_count    <= a_run_count;
@@ -573,7 +569,7 @@ module zpad_write_combiner (
   // HUB REGISTERS
   // An SRAM pair that was not read in stage A gives zeros, never its output.
   logic         w_hub_valid;
-  logic [581:0] w_hub_data;        // {data, strobes, last, run tiles, run end, first beat}
+  logic [580:0] w_hub_data;        // {data, strobes, last, run tiles, run end}
   logic         aw_hub_valid;
   logic [43:0]  aw_hub_data;       // {address, length minus one}
   logic [255:0] low_half;
@@ -602,12 +598,11 @@ module zpad_write_combiner (
   );
 
   always_ff @(posedge w_hub_clk) begin
-    w_hub_data <= {high_half, low_half, {32{b_half_high}}, {32{b_half_low}}, b_burst_end, b_run_count, b_run_end,
-                   b_burst_start};
+    w_hub_data <= {high_half, low_half, {32{b_half_high}}, {32{b_half_low}}, b_burst_end, b_run_count, b_run_end};
   end
 
-  // The address leaves two cycles ahead of its first data beat, so that the data
-  // need not wait for it at the band.
+  // The address is registered at its burst's first beat, two cycles ahead of that
+  // beat's data.
   always_ff @(posedge clk) begin
     if (fire && burst_start) begin
       aw_hub_data <= {line_address + {32'd0, beat, 6'd0}, burst_length};
@@ -615,19 +610,15 @@ module zpad_write_combiner (
   end
 
   // FRAME PORT CHANNELS
-  logic         w_marked_load;
   logic         w_accepted;
-  logic [4:0]   w_accepted_tag;
-  logic [3:0]   aw_ahead;          // addresses accepted before their first data beat
-  logic         aw_nonzero;        // aw_ahead != 0
+  logic [3:0]   w_accepted_tag;
   logic [43:0]  aw_out;
-  logic [581:0] w_out;
+  logic [580:0] w_out;
 
   zpad_port_channel #(
     .WIDTH      (44),
     .DEPTH      (6),
     .TAG_WIDTH  (1),
-    .USE_MARK   (1'b0),
     .CLOCK_GATE (1'b0)
   ) u_aw_channel (
     .clk              (clk),
@@ -641,8 +632,6 @@ module zpad_write_combiner (
     .out_valid        (m_axi_awvalid),
     .out_data         (aw_out),
     .out_ready        (m_axi_awready),
-    .gate_open        (1'b1),
-    .marked_load      (),
     .accepted         (),
     .accepted_tag     ()
   );
@@ -651,10 +640,9 @@ module zpad_write_combiner (
   assign m_axi_awlen  = {4'd0, aw_out[3:0]};
 
   zpad_port_channel #(
-    .WIDTH      (582),
+    .WIDTH      (581),
     .DEPTH      (6),
-    .TAG_WIDTH  (5),
-    .USE_MARK   (1'b1),
+    .TAG_WIDTH  (4),
     .CLOCK_GATE (1'b1)
   ) u_w_channel (
     .clk              (clk),
@@ -668,62 +656,19 @@ module zpad_write_combiner (
     .out_valid        (m_axi_wvalid),
     .out_data         (w_out),
     .out_ready        (m_axi_wready),
-    .gate_open        (aw_nonzero),
-    .marked_load      (w_marked_load),
     .accepted         (w_accepted),
     .accepted_tag     (w_accepted_tag)
   );
 
   // Each strobe bit has a register of its own, since one register at the band
   // cannot drive 32 pins along it within the port budget.
-  assign m_axi_wdata = w_out[581:70];
-  assign m_axi_wstrb = w_out[69:6];
+  assign m_axi_wdata = w_out[580:69];
+  assign m_axi_wstrb = w_out[68:5];
   // wlast is qualified by wvalid, so that it is known whenever the block is out of reset.
-  assign m_axi_wlast = w_out[5] & m_axi_wvalid;
+  assign m_axi_wlast = w_out[4] & m_axi_wvalid;
 
-  // A first data beat enters the output stage only after its address was accepted.
-  // The AW ready arrives late, so it only selects at the register between the next
-  // counts with and without an offered address taken. Both are kept apart, since
-  // synthesis otherwise folds the unchanged count into an enable behind the ready.
-  (* keep *) logic [3:0] aw_ahead_up;
-  (* keep *) logic [3:0] aw_ahead_down;
-  (* keep *) logic [3:0] aw_ahead_if_ready;
-  (* keep *) logic [3:0] aw_ahead_if_not_ready;
-
-  assign aw_ahead_up           = aw_ahead + 4'd1;
-  assign aw_ahead_down         = aw_ahead - 4'd1;
-  assign aw_ahead_if_not_ready = w_marked_load ? aw_ahead_down : aw_ahead;
-  assign aw_ahead_if_ready     = !m_axi_awvalid ? aw_ahead_if_not_ready : (w_marked_load ? aw_ahead : aw_ahead_up);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_ahead <= '0;
-    end else begin
-      aw_ahead <= m_axi_awready ? aw_ahead_if_ready : aw_ahead_if_not_ready;
-    end
-  end
-
-  // The W gate opens on a register of its own, loaded alike from both outcomes, so
-  // that the count's comparison with zero stays off the loop through the W channel's
-  // load decision.
-  (* keep *) logic nonzero_if_ready;
-  (* keep *) logic nonzero_if_not_ready;
-
-  assign nonzero_if_ready     = (aw_ahead_if_ready != 4'd0);
-  assign nonzero_if_not_ready = (aw_ahead_if_not_ready != 4'd0);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_nonzero <= 1'b0;
-    end else begin
-      aw_nonzero <= m_axi_awready ? nonzero_if_ready : nonzero_if_not_ready;
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_enable !== 1'b1) aw_nonzero == (aw_ahead != 4'd0));
-
-  assign free_valid = w_accepted && w_accepted_tag[1];
-  assign free_count = w_accepted_tag[4:2];
+  assign free_valid = w_accepted && w_accepted_tag[0];
+  assign free_count = w_accepted_tag[3:1];
 
   // WRITE RESPONSES
   // The response register sits in the band, far from the count, so the count's
