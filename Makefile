@@ -339,11 +339,15 @@ TEST_STEPS := model-test ir-path-test formal-footprint formal-footprint-fault fo
               early-top cts-top grt-top route-top eco-top final-top equiv-top measure-final \
               scan-slice scan-faults flat-spef-cases
 
-.PHONY: test flat-spef-cases
+.PHONY: test flat-spef-cases routed-check-faults
 
 # The stitcher of the flat check's parasitics, on a small top and block of its own.
 flat-spef-cases:
 	python3 tests/cases/flat_spef_cases.py
+
+# The routed check on reports of its own with misses, listed misses and faults.
+routed-check-faults:
+	python3 tests/cases/routed_check_faults.py
 
 
 test:
