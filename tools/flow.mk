@@ -70,6 +70,18 @@ $(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_route.def
 	$(SLICE_ORFS) -o $(CURDIR)/$(SLICE_RESULTS)/5_route.odb -o $(CURDIR)/$(SLICE_RESULTS)/5_route.sdc finish
 	test -s $(SLICE_RESULTS)/6_final.gds
 
+# ROUTED CHECK
+# Worst slack at each corner that the flow times and the router's DRC markers
+# on the final database, against signoff/pending.
+SLICE_ROUTED_CHECK = build/routed_check/slice
+
+.PHONY: routed-check-slice
+routed-check-slice: $(SLICE_RESULTS)/6_final.def
+	rm -rf $(SLICE_ROUTED_CHECK) && mkdir -p build
+	$(SLICE_ORFS) ROUTED_CHECK_DIR=$(CURDIR)/$(SLICE_ROUTED_CHECK) RUN_SCRIPT=$(CURDIR)/flow/common/routed_check.tcl \
+	  RUN_LOG_NAME_STEM=routed_check run > build/routed_check_slice.log 2>&1
+	python3 scripts/routed_check.py slice $(SLICE_ROUTED_CHECK) --corners slow fast
+
 # SLICE VIEWS
 # Each corner's timing view is written in a session of its own, since a second
 # corner in memory gives every view the slow clock-to-output. The abstract

@@ -88,6 +88,16 @@ final-top:
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top
 
+# ROUTED CHECK
+TOP_ROUTED_CHECK = build/routed_check/top
+
+.PHONY: routed-check-top
+routed-check-top:
+	rm -rf $(TOP_ROUTED_CHECK) && mkdir -p build
+	$(TOP_ORFS) ROUTED_CHECK_DIR=$(CURDIR)/$(TOP_ROUTED_CHECK) RUN_SCRIPT=$(CURDIR)/flow/common/routed_check.tcl \
+	  RUN_LOG_NAME_STEM=routed_check run > build/routed_check_top.log 2>&1
+	python3 scripts/routed_check.py top $(TOP_ROUTED_CHECK) --corners slow fast
+
 # CHECKS AND VIEWS OF THE PLACED TOP
 TOP_PLACED_DEF = $(TOP_RESULTS)/3_place.def
 TOP_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
