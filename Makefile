@@ -334,10 +334,10 @@ early-top:
 # TEST
 # Every step runs even when an earlier one fails, and the count closes the run.
 TEST_STEPS := model-test ir-path-test formal-footprint formal-footprint-fault formal-walker-plane formal-walker-plane-fault formal-combiner-written formal-combiner-written-fault formal-sequencer-column formal-sequencer-column-fault unit-datapath slice-unit unit-top bench-slice bench-top bench-sim-faults \
-              place-slice check-floorplan-slice check-floorplan-faults early-slice final-slice \
+              place-slice check-floorplan-slice check-floorplan-faults early-slice final-slice routed-check-slice \
               views-slice equiv-slice synth-top floorplan-top place-top check-floorplan-top measure-top \
-              early-top cts-top grt-top route-top eco-top final-top equiv-top measure-final \
-              scan-slice scan-faults flat-spef-cases
+              early-top cts-top grt-top route-top eco-top final-top routed-check-top equiv-top measure-final \
+              scan-slice scan-faults flat-spef-cases routed-check-faults
 
 .PHONY: test flat-spef-cases routed-check-faults
 
@@ -367,8 +367,8 @@ test:
 # the slice's verdict), and the project's own checks on the same layouts:
 # flat timing in both modes at both corners, the scan shift of every chain,
 # the four-state run, the floorplan, utilization, channel and SLVT figures.
-SIGNOFF_STEPS := final-slice views-slice signoff-slice \
-                 synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top signoff-top \
+SIGNOFF_STEPS := final-slice routed-check-slice views-slice signoff-slice \
+                 synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top routed-check-top signoff-top \
                  flat-timing flat-spef-identity scan-slice scan-top xcheck check-floorplan-slice check-floorplan-top \
                  measure-final
 
