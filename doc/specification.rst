@@ -296,13 +296,6 @@ two-entry output stage:
 - The select is copied once for every 32 port bits, so that no copy drives
   more than 32 entry selects. Every bit of ``m_axi_wstrb`` has its own
   register in each entry.
-- The W channel's first beat of a burst waits for its address (the W gate).
-  The count of addresses accepted ahead of their first data beat, and
-  whether it is zero, are registers of their own, each loaded by a select
-  at ``m_axi_awready`` between next values prepared from registers. The
-  head's mark bit, which tells that a beat waits for the gate, is held in a
-  register loaded from the next head, so that the load decision starts at
-  registers.
 
 No input port and no late logic may reach a clock gate's enable. The gate's
 own clock arrives ahead of its registers by the depth of the tree below it,

@@ -141,12 +141,6 @@ RTL under ``build/`` with one copy loaded wrongly:
   (``zpad_port_channel.sv``, ``shown_copy``): checked against the select;
   a copy whose last bit toggles with the spare flag fails it in the
   ``backpressure`` run.
-- The W channel's head mark (``head_mark_q``): checked against the head's
-  own mark bit whenever there is a head; a copy that reads the next head
-  wrongly fails it in the ``backpressure`` run.
-- The W gate's count compared with zero (``zpad_write_combiner.sv``,
-  ``aw_nonzero``): checked against the count; a copy loaded from the old
-  count fails it in the ``backpressure`` run.
 - The load decision's copy for the next head select (``load_select``):
   checked against the load decision; a copy that ignores the spare flag
   fails it (and the head select's own check) in the ``backpressure`` run.
