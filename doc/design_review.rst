@@ -188,9 +188,9 @@ Second reading
      - The frame-port outputs have 215 ps from the clk pin, which a tree
        balanced to the slices exceeds.
      - high
-     - The frame-port output registers take an early clock branch, and the
+     - The frame-port registers sit in the north band beside their pins, the
        AR, AW and W channels have a register stage between the hub and the
-       band.
+       band, and each of these channels ends in a two-entry output stage.
      - port timing of the top after the clock tree
    * - R5
      - Reading only the covered beat columns leaves the word that straddles

@@ -196,7 +196,8 @@ Both levels are full scan with mux-D flops. In shift mode ``scan_en`` and
 ``test_mode`` are both 1 and ``clk`` carries the 200 MHz shift clock.
 ``scan_en`` selects the scan input of every flop and opens every clock gate,
 and ``test_mode`` holds the synchronized reset inactive. Both reach the slices
-unregistered, as buffered trees timed in shift mode.
+unregistered as buffered trees. Sign-off holds both by case analysis in each
+mode and times no path from them.
 
 =============  =====  ======================================================
 Port           Dir    Use

@@ -123,7 +123,8 @@ where ``base_p``, ``stride_p`` and ``pitch_p`` come from the configuration.
 The face interior is the square ``G_p <= x, y < G_p + N_p``. Every other sample
 of the padded image is a guard sample. The block writes only guard samples and
 uses only interior samples, although its reads are whole beats that can cover
-guard samples next to the interior.
+guard samples next to the interior. A read can also be the beat that follows a
+line's last interior beat, which holds guard samples alone.
 
 Command packets
 ---------------
@@ -164,6 +165,9 @@ dropped:
 - ``base_p``, ``stride_p`` and ``pitch_p`` are multiples of 64, and
   ``pitch_p >= 2 W_p``.
 
+The images of all planes and faces must lie apart and below 2^40. The block
+does not check this, and its output is otherwise undefined.
+
 Pad command (opcode 2, one beat)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -181,7 +185,8 @@ Malformed packets
 
 A packet is malformed when its opcode is neither 1 nor 2, when ``tlast``
 arrives before its last beat (short), when its last beat arrives without
-``tlast`` (long), or when a configuration field fails the rules above. A long
+``tlast`` (long), or when a configuration field fails the rules above. A short
+or long configuration packet reports that reason, whatever its fields. A long
 packet, and a packet with an unknown opcode, is dropped together with every
 following beat up to and including the next beat with ``tlast``. A malformed
 packet changes nothing but the status output, and its status word is sent when
@@ -198,8 +203,9 @@ Packets take effect in the order in which they arrive.
 - A pad command copies the shadow configuration to the active one when it
   starts, and the slices and the write path use only the active one.
 - The first beat of a pad command is not accepted while an earlier pad command
-  is still running. A configuration packet that arrives during a pad command
-  is accepted and affects only later pad commands.
+  is still running. This holds every first beat with opcode 2, whatever its
+  ``tlast``. A configuration packet that arrives during a pad command is
+  accepted and affects only later pad commands.
 - A pad command that arrives before any configuration packet has been accepted
   since reset is rejected.
 
@@ -219,19 +225,19 @@ the order of their events.
 4        pad command rejected   [15:0] tag
 =======  =====================  ==============================================
 
-Bits not listed are 0. A pad command finishes when its last write response has
-been received. The read and write error bits say that at least one response of
-that pad command had a nonzero ``rresp`` or ``bresp``. The block uses the data
-of a beat with a read error as it arrives and writes every beat whatever its
-response.
+Bits not listed are 0. A pad command finishes two cycles after its last write
+response has been received. The read and write error bits say that at least
+one response of that pad command had a nonzero ``rresp`` or ``bresp``. The
+block uses the data of a beat with a read error as it arrives and writes every
+beat whatever its response.
 
-Status words wait in a four-entry queue. While the queue is full, the command
-input holds ``s_axis_cmd_tready`` at 0 before the last beat of any packet, and
-a finished pad command waits to report. No status word is ever lost. When a
-packet's word and a completion word arise in the same cycle, the packet's word
-goes first. ``s_axis_cmd_tready`` is registered, so a beat that directly
-follows a transfer can be held for one cycle even when the block could take
-it.
+Status words wait in a four-entry queue, whose first entry is the word shown
+on the status port. While the queue is full, the command input holds
+``s_axis_cmd_tready`` at 0 before the last beat of any packet, and a finished
+pad command waits to report. No status word is ever lost. When a packet's
+word and a completion word arise in the same cycle, the packet's word goes
+first. ``s_axis_cmd_tready`` is registered, so a beat that directly follows a
+transfer can be held for one cycle even when the block could take it.
 
 Projection and filtering
 ------------------------
@@ -454,10 +460,16 @@ Port                   Dir    Width  Description
 ``row_slot``           out    5      combiner slot of the tile
 ``row_line``           out    4      row within the tile
 ``row_data``           out    160    sample ``k`` in bits ``10k+9`` to ``10k``
-``cfg_face_size``      in     11     ``N`` (luma), stable during a pad command
-``cfg_guard``          in     8      ``G`` (luma), stable during a pad command
+``cfg_face_size``      in     11     ``N`` (luma), may change at the latest in
+                                     the cycle of ``cfg_clear``, and stays
+                                     stable until the slice is idle again
+``cfg_guard``          in     8      ``G`` (luma), may change at the latest in
+                                     the cycle of ``cfg_clear``, and stays
+                                     stable until the slice is idle again
 ``cfg_adjacency``      in     144    adjacency entry ``e`` in bits ``6e+5`` to
-                                     ``6e``
+                                     ``6e``, may change at the latest in the
+                                     cycle of ``cfg_clear``, and stays stable
+                                     until the slice is idle again
 ``cfg_clear``          in     1      one-cycle pulse at the start of each pad
                                      command, given only while the slice is
                                      idle (both credits returned and a
@@ -475,3 +487,5 @@ for. After reset each slice has two credits. A slice issues reads only for the
 tiles in its queue and in progress, and the top returns their beats in
 ``fill_`` in request order, each ``fill_valid`` cycle carrying one beat. The
 slice accepts ``fill_`` in every cycle, since read data have no back-pressure.
+Once ``rreq_valid`` or ``row_valid`` is 1, it stays 1 with its payload until
+the transfer. A fill may come in any cycle after its request is accepted.

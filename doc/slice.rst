@@ -144,8 +144,8 @@ rather than the samples onto the lines. A lane ignores ``map_valid`` in the cycl
 until it has seen it low.
 
 Rows leave the slice on ``row_`` in order, lines 0 to 15 of each tile and tile
-by tile, alternating between the lanes. ``tile_done`` follows one cycle after
-the last row is accepted.
+by tile, alternating between the lanes. ``tile_done`` rises at the first edge
+after the edge that accepts a tile's last row, for one cycle.
 
 Ports and reset
 ---------------
@@ -156,8 +156,9 @@ behind the output registers. ``rst_n`` is registered at the port corner and
 again in one reset register for each unit, so the units see it two cycles
 late, and the reset has a whole cycle to spread. ``test_mode`` holds these
 resets released in test. Valid, credit and done outputs are 0 from the third
-clock edge with ``rst_n`` low until two edges after it rises, and a tile
-offered in that time is not taken.
+clock edge with ``rst_n`` low until two edges after it rises. A tile offered
+at an edge with ``rst_n`` low is not taken, and one offered at any edge after
+``rst_n`` rises is taken.
 
 The slice's functional ports are registered on both sides of the boundary.
 Of the 673.4 ps period, the top's hub register, the channel wire and the

@@ -71,8 +71,8 @@ Data flow
    run line by line, in write order, with strobes only on guard samples.
 
 Luma and the two chroma planes pass through the same datapath one after the
-other. A pad command ends when the last write response of the Cr plane has
-arrived, and the status output reports it.
+other. A pad command ends two cycles after the last write response of the Cr
+plane has arrived, and the status output reports it.
 
 Fill path
 ---------
@@ -108,8 +108,8 @@ the tester's 200 MHz shift clock with the clock stopped, so the block has one
 clock tree at each level and no functional clock-domain crossing. In func mode
 ``scan_en`` and ``test_mode`` are held at 0. In shift mode both are 1:
 ``test_mode`` holds the synchronized reset inactive and ``scan_en`` opens every
-clock gate. Both reach the slices unregistered as buffered trees timed in
-shift mode.
+clock gate. Both reach the slices unregistered as buffered trees. Sign-off
+holds both by case analysis in each mode and times no path from them.
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
 derate on cells and nets. The SRAM views are typical only and carry a 10%
@@ -134,10 +134,11 @@ reset. Datapath flops have none, and no valid bit depends on them. Each clock
 gate is open while its local reset is asserted, so every flop behind a gate
 sees the reset.
 
-A reset ends everything in flight. The configuration is lost, so a pad
-command after reset is rejected until a configuration packet has been taken.
-Outstanding reads and writes are abandoned, since ``rst_n`` is also the
-frame port's ARESETn and the memory resets with the block.
+A reset ends everything in flight and clears the status queue. The
+configuration is lost, so a pad command after reset is rejected until a
+configuration packet has been taken. Outstanding reads and writes are
+abandoned, since ``rst_n`` is also the frame port's ARESETn and the memory
+resets with the block.
 
 Ports during and after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,8 +148,9 @@ Port                                     During reset          First cycle after
 =======================================  ====================  =====================
 valid and ready outputs                  0                     0
 other outputs                            undefined             undefined
-``s_axis_cmd_tready``                    0                     0 until the reset
-                                                               pipeline has cleared
+``m_axi_rready``, ``m_axi_bready``,      0                     0, and rise at the
+``s_axis_cmd_tready``                                          fifth edge after
+                                                               ``rst_n`` rises
 =======================================  ====================  =====================
 
 A transfer offered in the first cycle after ``rst_n`` rises waits until the
@@ -378,10 +380,10 @@ spacing rules.
 Bumps alternate VDD and VSS on a 50 um checkerboard over the whole die, so each
 rail's bumps are 100 um apart along a row or a column. We assume a 16 um pad for
 each bump, and its source is its rail's M9 straps under that pad. The top's IR
-check is given these points, 256 for each rail over 55 bumps, never whole
-straps. The slice's IR check is fed at the locations of the top grid's M6 to M7
-vias over u_slice0, 2,856 for each rail, since in the chip the slice's M6
-straps are fed only where M7 crosses them.
+check is given these points, 264 for VDD and 256 for VSS over 55 bumps, never
+whole straps. The slice's IR check is fed at the locations of the top grid's M6
+to M7 vias over u_slice0, 4,824 for VDD and 4,848 for VSS, since in the chip
+the slice's M6 straps are fed only where M7 crosses them.
 
 Static drop is linear in current, so X% at 1.25 times the virus power is
 X/1.25% at the virus power. The 3% per rail at 1.25 times is 2.4% at the virus
@@ -393,15 +395,17 @@ Power virus
 
 The power and drop checks of both levels take their activity from the
 ``virus`` run of the top-level testbench, which drives the highest activity
-that the function reaches. It pads faces of N 160 and G 32, 221,184 guard
-samples in 864 tiles, with random full-swing samples. Every top and bottom
-edge meets its neighbor's right edge, reversed, and every side edge meets its
-neighbor's bottom edge. Each step along a tile row then moves the source window
-along the neighbor's lines, and a lane reads a new word in one bank at nearly
-every sample. The memory answers each read in the next cycle and each write
-burst a cycle after its last beat, no channel is back-pressured, and
-configuration packets arrive through the whole pad command, alternating
-between two configurations that differ in most bits.
+that the function reaches. It pads faces of N 160 and G 32 with the
+workload's neighboring faces and plane bases, each pitch the least multiple of
+64 at or above 2 W_p and each stride W_p lines, 221,184 guard samples in 864
+tiles, with random full-swing samples. Every top and bottom edge meets its
+neighbor's right edge, reversed, and every side edge meets its neighbor's
+bottom edge, not reversed. Each step along a tile row then moves the source
+window along the neighbor's lines, and a lane reads a new word in one bank at
+nearly every sample. The memory answers each read in the next cycle and each
+write burst a cycle after its last beat, no channel is back-pressured, and
+configuration packets arrive through the whole pad command, alternating between
+two configurations that differ in most bits.
 
 The rates below are counted over the pad command, 36,971 cycles from its
 command beat to the last write response. Bank reads and clock gates are not

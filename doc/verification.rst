@@ -225,10 +225,11 @@ even packet count. With the RTL assertions on, the queue's own check on
 runs leave assertions out. The ``commands`` run holds the status stream while
 its second pad command finishes and closes packets well after the completion
 until the queue is full, but a copy of the RTL with this mutant passes every
-run in the simulator. The interface note says that words leave in the order
-of their events, but not in which cycle a completion arises against its last
-write response, so neither the late word nor the swapped pair breaks a stated
-rule. We leave it as a survivor.
+run in the simulator. The interface note (Status words) has a pad command
+finish two cycles after its last write response, so the late word keeps the
+stated order and the swapped pair breaks it. The status checker lets words
+whose events lie up to eight cycles apart leave in either order, so no run
+fails on the swap, and the mutant survives.
 
 The slice's sign-off run of ``make signoff`` (run record Slice, whole sign-off
 run 02) drew four survivors of its own: the three below and bit 4 of entry
@@ -305,8 +306,9 @@ register's reset removed                   valid (kept        that raises ``samp
 ``zpad_status.sv:66``, ``reserved[0]``     survives (timing   a waiting completion word leaves one
 stuck at 1                                 and order)         cycle late, or after a packet's word
                                                               that closed in its cycle of acceptance,
-                                                              and no rule of the interface note fixes
-                                                              either
+                                                              which breaks the interface note's
+                                                              order inside the status checker's
+                                                              eight-cycle window
 ``zpad_row_output.sv:58``, the lane        killed by the      the turn is not reset, so from all ones
 turn's reset removed                       slice bench        lane 1's rows leave first, which the top
                                            (``corner``)       hides and the row order check catches
