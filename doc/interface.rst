@@ -362,7 +362,9 @@ Runs are written in this order: plane 0, 1, 2; within a plane face 0 to 5;
 within a face tile row ``ty`` from 0; within a tile row segments and runs from
 left to right. For each run, lines 0 to 15 are written in order, and each line
 is one or more bursts. The write address channel and the write data channel
-keep that order. All writes use ID 0. While ``m_axi_wvalid`` is 0,
+keep that order, each on its own: a burst's data beats are offered whether or
+not its address has been accepted, and the block never waits for
+``m_axi_awready`` before asserting ``m_axi_wvalid``. All writes use ID 0. While ``m_axi_wvalid`` is 0,
 ``m_axi_wlast`` is 0 and the other write payload is undefined.
 
 Bursts and strobes
