@@ -252,6 +252,7 @@ module zpad_tb;
   longint  read_beats_at_start = 0;
   longint  write_beats_at_start = 0;
   int      seen_finished = 0;
+  longint  pad_samples [int];   // guard samples written by each finished pad, by tag
 
   function automatic void send_config(config_t c);
     packet_t packet;
@@ -265,13 +266,13 @@ module zpad_tb;
     end
   endfunction
 
-  function automatic void send_pad(int tag);
+  function automatic void send_pad(int tag, int delay = 0);
     packet_t packet;
     packet.kind = PAD;
     packet.tag = tag;
     packet.pad_like = 1'b1;
     packets.push_back(packet);
-    command.push(pad_beat(tag), 1'b1, packets.size() - 1, 1'b1, 1'b1);
+    command.push(pad_beat(tag), 1'b1, packets.size() - 1, 1'b1, 1'b1, delay);
   endfunction
 
   // A malformed packet: its beats as given, closed by the first beat with tlast
@@ -339,9 +340,54 @@ module zpad_tb;
   always @(negedge clk) begin
     if (writes.finished_count != seen_finished) begin
       seen_finished = writes.finished_count;
+      pad_samples[writes.finished_tag] = writes.samples;
       status.expect_word({4'd2, 2'd0, memory.write_errors != write_errors_at_start,
                           memory.read_errors != read_errors_at_start, 8'd0,
                           16'(writes.finished_tag)}, writes.finished_cycle);
+    end
+  end
+
+  // PAD ORDER
+  // Sampled at the falling edge, where both handshakes of the next edge are known. With
+  // pad_order set and the status stream always ready, a pad command's first beat must stay on
+  // the bus until the edge at which the pad before it sends its completion word, and may be
+  // taken at that edge.
+  bit     pad_order = 1'b0;
+  int     word_due = -1;          // a pad taken whose completion word has not been sent
+  longint edges = 0;
+  longint offered_edge [int];     // by tag
+  longint taken_edge [int];
+  int     held_cycles [int];
+  int     completions [$];        // tags of the completion words, in the order sent
+
+  always @(negedge clk) begin
+    packet_t packet;
+    edges++;
+    if (rst_n && armed && m_axis_sts_tvalid && m_axis_sts_tready
+        && m_axis_sts_tdata[31:28] == 4'd2) begin
+      completions.push_back(int'(m_axis_sts_tdata[15:0]));
+      if (int'(m_axis_sts_tdata[15:0]) == word_due) begin
+        word_due = -1;
+      end
+    end
+    if (rst_n && armed && pad_order && s_axis_cmd_tvalid && command.current.opens) begin
+      packet = packets[command.current.packet];
+      if (packet.kind == PAD) begin
+        if (!offered_edge.exists(packet.tag)) begin
+          offered_edge[packet.tag] = edges;
+          held_cycles[packet.tag] = 0;
+        end
+        if (!s_axis_cmd_tready) begin
+          held_cycles[packet.tag]++;
+        end else begin
+          if (word_due >= 0) begin
+            fail($sformatf("pad command 0x%04h taken before pad 0x%04h sent its completion word",
+                           packet.tag, word_due));
+          end
+          taken_edge[packet.tag] = edges;
+          word_due = packet.tag;
+        end
+      end
     end
   end
 
@@ -734,6 +780,19 @@ module zpad_tb;
     status.ready_percent = 30;
     command.gap_percent = 50;
     full_pad(c, 41, 120000, "pad under back-pressure");
+
+    // Then every channel ready again, with one slice's reads held back
+    memory.ar_ready_percent = 100;
+    memory.aw_ready_percent = 100;
+    memory.w_ready_percent = 100;
+    memory.r_gap_percent = 0;
+    memory.read_delay_min = 40;
+    memory.read_delay_max = 120;
+    memory.write_delay_min = 20;
+    memory.write_delay_max = 20;
+    status.ready_percent = 100;
+    command.gap_percent = 0;
+    run_slow_id();
   endtask
 
   task automatic run_commands();
@@ -838,6 +897,7 @@ module zpad_tb;
     full_pad(c, 61, 40000, "corner pad with every edge flipped");
     full_pad(small_config(32'd101, 64'h0), 62, 40000, "corner pad with a random table");
     full_pad(small_config(32'd202, 64'h40_0000), 63, 40000, "corner pad with a second random table");
+    run_clamp();
   endtask
 
   task automatic run_clamp();
@@ -911,6 +971,83 @@ module zpad_tb;
     full_pad(small_config(32'd79, 64'h80_0000), 103, 40000, "pad with a third random table");
   endtask
 
+  // The memory raises awready only in a cycle with wvalid, as an AXI4 slave may, so the pad
+  // finishes only if write data is offered ahead of its address.
+  task automatic run_aw_after_w();
+    config_t c;
+    c = workload_config();
+    memory.aw_with_w = 1'b1;
+    full_pad(c, 111, 60000, "pad with awready only beside wvalid");
+    if (writes.samples != guard_samples(c)) begin
+      fail($sformatf("%0d guard samples written, %0d due", writes.samples, guard_samples(c)));
+    end
+    if (completions.size() != 1) begin
+      fail($sformatf("%0d completion words sent, 1 due", completions.size()));
+    end
+  endtask
+
+  // One pair of the pad_pair run, after both pads have settled. The second pad's first beat was
+  // offered offset cycles after the first pad was taken (any number when offset is 0) and was
+  // held while the first ran.
+  function automatic void check_pair(int first, int second, int offset);
+    if (!taken_edge.exists(first) || !taken_edge.exists(second)) begin
+      fail($sformatf("pads 0x%04h and 0x%04h were not both taken", first, second));
+      return;
+    end
+    if (offset != 0 && offered_edge[second] != taken_edge[first] + offset) begin
+      fail($sformatf("pad 0x%04h offered %0d cycles after pad 0x%04h was taken, %0d meant", second,
+                     offered_edge[second] - taken_edge[first], first, offset));
+    end
+    if (held_cycles[second] == 0) begin
+      fail($sformatf("pad 0x%04h was never held behind pad 0x%04h", second, first));
+    end
+    $display("pad 0x%04h held %0d cycles behind pad 0x%04h", second, held_cycles[second], first);
+  endfunction
+
+  // Two pad commands back to back, three ways. The second is held until the first has sent
+  // its completion word, every pad writes the whole frame, and the words come in command order.
+  task automatic run_pad_pair();
+    config_t c;
+    int      order [$];
+    c = small_config(0, 64'h0);
+    pad_order = 1'b1;
+
+    // Second offered in the cycle after the first is taken
+    send_config(c);
+    send_pad(16'hf201);
+    send_pad(16'hf202);
+    wait_settled(60000, "first pair");
+    check_pair(16'hf201, 16'hf202, 1);
+
+    // Second offered one cycle later
+    send_pad(16'hf203);
+    send_pad(16'hf204, 1);
+    wait_settled(60000, "second pair");
+    check_pair(16'hf203, 16'hf204, 2);
+
+    // First offered once an earlier pad runs, a packet of an unknown opcode between the two
+    send_pad(16'hf205);
+    send_pad(16'hf206, 16);
+    send_malformed('{64'h7000_0000_0000_0000}, '{1'b1}, 3);
+    send_pad(16'hf207);
+    wait_settled(90000, "pair behind a running pad");
+    check_pair(16'hf205, 16'hf206, 17);
+    check_pair(16'hf206, 16'hf207, 0);
+
+    order = '{16'hf201, 16'hf202, 16'hf203, 16'hf204, 16'hf205, 16'hf206, 16'hf207};
+    foreach (order[i]) begin
+      if (!pad_samples.exists(order[i])) begin
+        fail($sformatf("pad 0x%04h never finished its writes", order[i]));
+      end else if (pad_samples[order[i]] != guard_samples(c)) begin
+        fail($sformatf("pad 0x%04h wrote %0d guard samples, %0d due", order[i],
+                       pad_samples[order[i]], guard_samples(c)));
+      end
+    end
+    if (completions != order) begin
+      fail($sformatf("completion words for pads %p, %p due", completions, order));
+    end
+  endtask
+
   task automatic run_slow_id();
     memory.slow_id = 1;
     memory.slow_extra = 400;
@@ -955,10 +1092,10 @@ module zpad_tb;
       "backpressure": run_backpressure();
       "commands":     run_commands();
       "corners":      run_corners();
-      "clamp":        run_clamp();
       "stale":        run_stale();
-      "slow_id":      run_slow_id();
       "tables":       run_tables();
+      "aw_after_w":   run_aw_after_w();
+      "pad_pair":     run_pad_pair();
       "xcheck":       run_xcheck();
       default:        fail($sformatf("unknown test %s", test));
     endcase

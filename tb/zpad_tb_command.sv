@@ -17,12 +17,14 @@ module zpad_tb_command (
     int          packet;   // index into the bench's packet list
     bit          opens;
     bit          closes;   // the beat that completes the packet, as the block must see it
+    int          delay;    // idle cycles before the beat is offered
   } beat_t;
 
   int    gap_percent = 0;
   bit    offer_in_reset = 1'b0;  // the first queued beat is offered before rst_n rises
   beat_t beats [$];
   beat_t current;
+  int    idle_cycles = 0;
 
   // Handshake of the last edge, for the bench's sequence
   bit          accepted = 1'b0;
@@ -31,18 +33,21 @@ module zpad_tb_command (
   longint      first_beat_cycle = -1;
   longint      accepted_count = 0;
 
-  function automatic void push(logic [63:0] data, logic last, int packet, bit opens, bit closes);
+  function automatic void push(logic [63:0] data, logic last, int packet, bit opens, bit closes,
+                              int delay = 0);
     beat_t beat;
     beat.data = data;
     beat.last = last;
     beat.packet = packet;
     beat.opens = opens;
     beat.closes = closes;
+    beat.delay = delay;
     beats.push_back(beat);
   endfunction
 
   function automatic void flush();
     beats.delete();
+    idle_cycles = 0;
   endfunction
 
   function automatic bit idle();
@@ -76,8 +81,12 @@ module zpad_tb_command (
         end
       end
       if (!tvalid || tready) begin
-        if (beats.size() > 0 && !(int'($urandom_range(99)) < gap_percent)) begin
+        if (beats.size() > 0 && idle_cycles < beats[0].delay) begin
+          idle_cycles++;
+          tvalid <= 1'b0;
+        end else if (beats.size() > 0 && !(int'($urandom_range(99)) < gap_percent)) begin
           current = beats.pop_front();
+          idle_cycles = 0;
           tvalid <= 1'b1;
           tdata <= current.data;
           tlast <= current.last;

@@ -49,6 +49,7 @@ module zpad_tb_memory (
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
   int r_gap_percent = 0;
+  bit aw_with_w = 1'b0;                  // awready only in a cycle with wvalid
   int slow_id = -1;                      // reads of this ID return late
   int slow_extra = 0;
   int rresp_error_percent = 0;
@@ -79,12 +80,19 @@ module zpad_tb_memory (
   } burst_state_t;
 
   typedef struct {
+    logic [511:0] data;
+    logic [63:0]  strobes;
+    logic         last;
+  } beat_t;
+
+  typedef struct {
     longint due;
     logic [1:0] resp;
   } response_t;
 
   read_t        reads [$];
   burst_state_t bursts [$];
+  beat_t        beats [$];               // write data whose address has not been taken
   response_t    responses [$];
   longint       last_due [4];
 
@@ -164,17 +172,14 @@ module zpad_tb_memory (
     bursts.push_back(entry);
   endfunction
 
-  function automatic void accept_beat();
+  // Write data may come ahead of its address, and a burst is answered once both its address
+  // and its last beat have been taken.
+  function automatic void store_beat(beat_t beat);
     response_t response;
-    if (bursts.size() == 0) begin
-      fail("write data beat before its write address");
-      return;
-    end
-    write_beat(bursts[0].address + 64 * bursts[0].beat, wdata, wstrb);
-    write_beats++;
+    write_beat(bursts[0].address + 64 * bursts[0].beat, beat.data, beat.strobes);
     bursts[0].beat++;
-    if (wlast != (bursts[0].beat == bursts[0].length)) begin
-      fail($sformatf("wlast %0d on beat %0d of a %0d-beat burst at 0x%010h", wlast,
+    if (beat.last != (bursts[0].beat == bursts[0].length)) begin
+      fail($sformatf("wlast %0d on beat %0d of a %0d-beat burst at 0x%010h", beat.last,
                      bursts[0].beat, bursts[0].length, bursts[0].address));
     end
     if (bursts[0].beat == bursts[0].length) begin
@@ -205,17 +210,22 @@ module zpad_tb_memory (
   endfunction
 
   // CHANNELS
+  logic awready_offer;
+
+  assign awready = awready_offer && (!aw_with_w || wvalid);
+
   always @(posedge clk) begin
     int index;
     if (!rst_n || !armed) begin
       reads.delete();
       bursts.delete();
+      beats.delete();
       responses.delete();
       last_due <= '{default: 0};
 
       // Address and write data ready are offered through reset, and the block must take nothing.
       arready <= armed && chance(ar_ready_percent);
-      awready <= armed && chance(aw_ready_percent);
+      awready_offer <= armed && chance(aw_ready_percent);
       wready <= armed && chance(w_ready_percent);
       rvalid <= 1'b0;
       rid <= 2'd0;
@@ -233,7 +243,11 @@ module zpad_tb_memory (
         accept_burst();
       end
       if (wvalid && wready) begin
-        accept_beat();
+        beats.push_back('{wdata, wstrb, wlast});
+        write_beats++;
+      end
+      while (bursts.size() > 0 && beats.size() > 0) begin
+        store_beat(beats.pop_front());
       end
 
       // Read data
@@ -275,7 +289,7 @@ module zpad_tb_memory (
       end
 
       arready <= chance(ar_ready_percent);
-      awready <= chance(aw_ready_percent);
+      awready_offer <= chance(aw_ready_percent);
       wready <= chance(w_ready_percent);
     end
   end

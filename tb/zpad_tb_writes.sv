@@ -32,10 +32,12 @@ module zpad_tb_writes (
   longint  samples = 0;          // guard samples written by the running or last pad
   longint  beat_count = 0;
 
-  burst_t address_expected [$];  // bursts whose address has not been seen
-  burst_t data_expected [$];     // bursts whose address was seen, data still due
+  // Addresses and data follow the stream apart, since write data may come ahead of its address.
+  burst_t stream [$];
+  int     addresses_taken = 0;
+  int     bursts_written = 0;      // bursts whose last data beat was taken
   int     data_beat = 0;
-  int     responses_due = 0;
+  int     responses_taken = 0;
 
   function automatic void start_pad(config_t c, int pad_tag);
     if (running) begin
@@ -43,10 +45,11 @@ module zpad_tb_writes (
     end
     active = c;
     tag = pad_tag;
-    build_stream(c, address_expected);
-    data_expected.delete();
+    build_stream(c, stream);
+    addresses_taken = 0;
+    bursts_written = 0;
     data_beat = 0;
-    responses_due = 0;
+    responses_taken = 0;
     samples = 0;
     beat_count = 0;
     started_cycle = cycle;
@@ -55,10 +58,11 @@ module zpad_tb_writes (
 
   function automatic void abandon();
     running = 1'b0;
-    address_expected.delete();
-    data_expected.delete();
+    stream.delete();
+    addresses_taken = 0;
+    bursts_written = 0;
     data_beat = 0;
-    responses_due = 0;
+    responses_taken = 0;
   endfunction
 
   function automatic string describe(burst_t burst);
@@ -68,16 +72,16 @@ module zpad_tb_writes (
 
   function automatic void check_address();
     burst_t burst;
-    if (!running || address_expected.size() == 0) begin
+    if (!running || addresses_taken == stream.size()) begin
       fail($sformatf("write burst 0x%010h with no pad write due", awaddr));
       return;
     end
-    burst = address_expected.pop_front();
+    burst = stream[addresses_taken];
     if (longint'(awaddr) != burst.address || int'(awlen) + 1 != burst.length) begin
       fail($sformatf("write burst 0x%010h of %0d beats where 0x%010h of %0d beats was due (%s)",
                      awaddr, awlen + 1, burst.address, burst.length, describe(burst)));
     end
-    data_expected.push_back(burst);
+    addresses_taken++;
   endfunction
 
   // One beat: strobes exactly on the run's samples, zero bytes elsewhere, samples as the reference
@@ -93,11 +97,11 @@ module zpad_tb_writes (
     int expected;
     logic [1:0] strobe_pair;
     logic [15:0] sample;
-    if (data_expected.size() == 0) begin
-      fail("write data beat with no burst address before it");
+    if (!running || bursts_written == stream.size()) begin
+      fail("write data beat with no pad write due");
       return;
     end
-    burst = data_expected[0];
+    burst = stream[bursts_written];
     address = burst.address + 64 * data_beat;
     column = int'((address - sample_address(active, burst.plane, burst.face, 0, burst.line)) / 64);
     for (int k = 0; k < 32; k++) begin
@@ -138,9 +142,8 @@ module zpad_tb_writes (
     beat_count++;
     data_beat++;
     if (data_beat == burst.length) begin
-      void'(data_expected.pop_front());
+      bursts_written++;
       data_beat = 0;
-      responses_due++;
     end
   endfunction
 
@@ -148,12 +151,14 @@ module zpad_tb_writes (
     if (!running) begin
       return;
     end
-    if (responses_due == 0) begin
-      fail("write response with no finished burst");
+    // A burst is finished once both its address and its last data beat have been taken.
+    if (responses_taken >= addresses_taken || responses_taken >= bursts_written) begin
+      fail($sformatf("write response %0d with %0d bursts addressed and %0d written",
+                     responses_taken + 1, addresses_taken, bursts_written));
       return;
     end
-    responses_due--;
-    if (responses_due == 0 && address_expected.size() == 0 && data_expected.size() == 0) begin
+    responses_taken++;
+    if (responses_taken == stream.size()) begin
       running = 1'b0;
       finished_cycle = cycle;
       finished_tag = tag;

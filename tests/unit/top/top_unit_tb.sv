@@ -337,21 +337,69 @@ module top_unit_tb;
   assign rlast = 1'b1;
 
   // MEMORY MODEL: WRITES
+  // A W beat may come ahead of its burst's address. Beats wait in order and are
+  // matched to the bursts as their addresses are taken, and a burst's response
+  // falls due once both its address and its last beat have been taken.
   typedef struct {
     longint unsigned address;
     int unsigned     length;
   } burst_t;
 
+  typedef struct {
+    logic [511:0] data;
+    logic [63:0]  strobe;
+    logic         last;
+  } beat_t;
+
   burst_t          bursts [$];
-  burst_t          current_burst;
-  bit              in_burst;
+  beat_t           waiting_beats [$];
   int unsigned     beat_in_burst;
   longint unsigned b_due [$];
   int unsigned     beats_written;
+  int unsigned     early_beats;         // taken ahead of their burst's address
   int unsigned     samples_written;
   int unsigned     streak;
   int unsigned     longest_streak;
   longint unsigned last_w_cycle;
+
+  function automatic void check_beat(beat_t beat);
+    longint unsigned address;
+    address = bursts[0].address + 64 * beat_in_burst;
+    if (expect_address.size() == 0) begin
+      fail($sformatf("unexpected write at %0h", address));
+    end else begin
+      logic [39:0]  e_address;
+      logic [1:0]   e_strobe;
+      logic [511:0] e_data;
+      bit           e_start;
+      e_address = expect_address.pop_front();
+      e_strobe  = expect_strobe.pop_front();
+      e_data    = expect_data.pop_front();
+      e_start   = expect_start.pop_front();
+      if (address != e_address) begin
+        fail($sformatf("write at %0h, expected %0h", address, e_address));
+      end
+      if (beat.strobe !== {{32{e_strobe[1]}}, {32{e_strobe[0]}}}) begin
+        fail($sformatf("strobe %h at %0h, expected halves %b", beat.strobe, address, e_strobe));
+      end
+      if (beat.data !== e_data) begin
+        fail($sformatf("data at %0h differ", address));
+      end
+      if (e_start != (beat_in_burst == 0)) begin
+        fail($sformatf("burst boundary wrong at %0h", address));
+      end
+      samples_written += 16 * (int'(e_strobe[0]) + int'(e_strobe[1]));
+    end
+    if (beat.last != (beat_in_burst + 1 == bursts[0].length)) begin
+      fail($sformatf("wlast wrong at %0h", address));
+    end
+    beat_in_burst++;
+    if (beat_in_burst == bursts[0].length) begin
+      void'(bursts.pop_front());
+      beat_in_burst = 0;
+      b_due.push_back(cycle + 20);
+    end
+  endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -359,8 +407,9 @@ module top_unit_tb;
       wready   <= 1'b0;
       bvalid   <= 1'b0;
       bursts.delete();
+      waiting_beats.delete();
       b_due.delete();
-      in_burst = 1'b0;
+      beat_in_burst = 0;
     end else begin
       awready <= !chance(aw_stall_pct);
       wready  <= !chance(w_stall_pct);
@@ -376,56 +425,20 @@ module top_unit_tb;
       end
 
       if (wvalid && wready) begin
-        longint unsigned address;
         beats_written++;
         streak = (last_w_cycle + 1 == cycle) ? streak + 1 : 1;
         last_w_cycle = cycle;
         if (streak > longest_streak) begin
           longest_streak = streak;
         end
-        if (!in_burst) begin
-          if (bursts.size() == 0) begin
-            fail("W beat before its address");
-          end else begin
-            current_burst = bursts.pop_front();
-          end
-          in_burst      = 1'b1;
-          beat_in_burst = 0;
+        waiting_beats.push_back('{wdata, wstrb, wlast});
+        if (bursts.size() == 0) begin
+          early_beats++;
         end
-        address = current_burst.address + 64 * beat_in_burst;
-        if (expect_address.size() == 0) begin
-          fail($sformatf("unexpected write at %0h", address));
-        end else begin
-          logic [39:0]  e_address;
-          logic [1:0]   e_strobe;
-          logic [511:0] e_data;
-          bit           e_start;
-          e_address = expect_address.pop_front();
-          e_strobe  = expect_strobe.pop_front();
-          e_data    = expect_data.pop_front();
-          e_start   = expect_start.pop_front();
-          if (address != e_address) begin
-            fail($sformatf("write at %0h, expected %0h", address, e_address));
-          end
-          if (wstrb !== {{32{e_strobe[1]}}, {32{e_strobe[0]}}}) begin
-            fail($sformatf("strobe %h at %0h, expected halves %b", wstrb, address, e_strobe));
-          end
-          if (wdata !== e_data) begin
-            fail($sformatf("data at %0h differ", address));
-          end
-          if (e_start != (beat_in_burst == 0)) begin
-            fail($sformatf("burst boundary wrong at %0h", address));
-          end
-          samples_written += 16 * (int'(e_strobe[0]) + int'(e_strobe[1]));
-        end
-        if (wlast != (beat_in_burst + 1 == current_burst.length)) begin
-          fail($sformatf("wlast wrong at %0h", address));
-        end
-        beat_in_burst++;
-        if (beat_in_burst == current_burst.length) begin
-          in_burst = 1'b0;
-          b_due.push_back(cycle + 20);
-        end
+      end
+
+      while ((bursts.size() != 0) && (waiting_beats.size() != 0)) begin
+        check_beat(waiting_beats.pop_front());
       end
 
       if (bvalid && bready) begin
@@ -485,6 +498,12 @@ module top_unit_tb;
   task automatic check_drained();
     if (expect_address.size() != 0) begin
       fail($sformatf("%0d expected beats were never written", expect_address.size()));
+    end
+    if (waiting_beats.size() != 0) begin
+      fail($sformatf("%0d W beats never had an address", waiting_beats.size()));
+    end
+    if (bursts.size() != 0) begin
+      fail($sformatf("%0d write addresses never had all their beats", bursts.size()));
     end
   endtask
 
@@ -763,8 +782,8 @@ module top_unit_tb;
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (50) @(negedge clk);
-    $display("test %s: %0d cycles, %0d beats, %0d samples written, %0d rows, %0d fill beats, longest W streak %0d",
-             test_name, cycle, beats_written, samples_written, rows_sent, fill_beats, longest_streak);
+    $display("test %s: %0d cycles, %0d beats (%0d ahead of their address), %0d samples written, %0d rows, %0d fill beats, longest W streak %0d",
+             test_name, cycle, beats_written, early_beats, samples_written, rows_sent, fill_beats, longest_streak);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
