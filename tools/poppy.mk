@@ -20,8 +20,8 @@ xcheck:
 # changed copy under build/ (a mutant made by hand, say). A run passes only with
 # BENCH PASS in its log, and every run is tried before the target fails.
 BENCH_RTL_DIR ?= rtl
-BENCH_RUNS    ?= workload virus reset random_start axi_errors backpressure commands corners clamp stale \
-                 slow_id tables
+BENCH_RUNS    ?= workload virus reset random_start axi_errors backpressure commands corners stale \
+                 tables aw_after_w pad_pair
 BENCH_BUILD   ?= build/bench_sim/$(subst /,_,$(BENCH_RTL_DIR))
 BENCH_POPPY    = $(POPPY) sim --cache $(BENCH_BUILD)/cache --threads 2 --build-threads 4 --timescale 1ns/1ps \
   --top zpad_tb --seed 1 $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(TOP_RTL)) $(XCHECK_MODELS) -f tb/zpad_tb.f
