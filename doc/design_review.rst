@@ -86,7 +86,8 @@ Limits, errors and mode changes
      - high
      - Taps outside the interior are clamped by folding their coefficients
        into the edge tap in stage T.
-     - ``test=clamp`` with guard memory holding a marker value
+     - ``test=corners``, whose last pad runs with guard memory holding a
+       marker value
    * - L2
      - A synchronous reset does not reach flops behind a closed clock gate.
      - medium
@@ -175,7 +176,8 @@ Second reading
      - high
      - Each run reserves its tiles' slots in a ring in write order before it
        is dispatched, and the slots free when its last W beat is accepted.
-     - ``test=slow_id``, with one read ID delayed by 400 cycles
+     - ``test=backpressure``, whose last pad has one read ID delayed by 400
+       cycles
    * - R3
      - A lane reuses its held bank word after the same address was refilled
        with another group.

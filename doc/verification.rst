@@ -100,17 +100,25 @@ random_start      the same from the start of simulation (RTL from      L2
                   netlists)
 axi_errors        read and write error responses reported, nothing
                   repeated
-backpressure      random back-pressure and gaps on every channel
+backpressure      random back-pressure and gaps on every channel,      R2
+                  then one read ID delayed by 400 cycles
 commands          malformed, early and repeated packets, a             L4
                   configuration during a pad command, status
                   back-pressure, and a completion behind held status
                   followed by packets until the queue is full
-corners           corner tiles with several tables and N 64            O4
-clamp             guard memory holding markers before the pad          L1
+corners           corner tiles with several tables and N 64, then      O4, L1
+                  guard memory holding markers before a pad
 stale             planes and frames where stale cache data would       R1
                   show
-slow_id           one read ID delayed by 400 cycles                    R2
 tables            random legal tables, and each illegal kind dropped   O4
+aw_after_w        ``awready`` only in a cycle with ``wvalid``, the
+                  workload's pad finished with every guard sample
+                  and its completion word
+pad_pair          a second pad command offered in the cycle after the  L4
+                  first is taken, one cycle later, and behind a
+                  running pad with a one-beat packet between, held
+                  until the first's completion word, both pads run
+                  in full and both words in order
 ================  ===================================================  ======================
 
 A short four-state run of the same testbench (``make xcheck``) checks that no
@@ -152,7 +160,7 @@ RTL under ``build/`` with one copy loaded wrongly:
 The registers that a frame port ready reaches (the output stage's valid,
 spare flag, select and its copies) take one of two next values prepared
 without the ready, which only selects between them; the testbench's
-``backpressure`` and ``slow_id`` runs hold the ready low at random and for
+``backpressure`` run holds the ready low at random and for
 long stretches, and the equivalence of the final netlists with the RTL
 covers the selection itself.
 
