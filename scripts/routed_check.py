@@ -2,6 +2,7 @@
 """Fail on negative slack or DRC markers of a routed level unless pending lists them."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -101,6 +102,7 @@ def main():
 
     prefix = f"zpad_routed_{args.level}"
     misses = {}
+    failing = {}
     try:
         for corner in args.corners:
             for side in SIDES:
@@ -110,8 +112,7 @@ def main():
                 if (worst < 0) != bool(ends):
                     raise Unreadable(f"{side} at {corner}: worst slack {worst} and {len(ends)} failing ends disagree")
                 if worst < 0:
-                    names = ", ".join(f"{name} {slack:.1f}" for slack, name in ends[:3])
-                    misses[f"{prefix}:{side}/{corner}"] = f"{worst:.1f} ps on {len(ends)} ends ({names})"
+                    failing[f"{prefix}:{side}/{corner}"] = ends
         markers = read_markers(args.reports / "drc.rpt")
         print(f"drc    {len(markers)} markers")
         if markers:
@@ -121,16 +122,34 @@ def main():
         print(f"FAIL {error}")
         return 1
 
+    # A row NAME:SIDE/CORNER lists every failing end there, and a row
+    # NAME:SIDE/CORNER:PATTERN the ends whose names match the pattern.
     pending = read_pending(args.pending, prefix)
     failed = False
+    used = set()
+    for check, ends in failing.items():
+        unlisted = []
+        for slack, name in ends:
+            rows = [key for key in pending if key == check or
+                    (key.startswith(check + ":") and fnmatch.fnmatchcase(name, key[len(check) + 1:]))]
+            used.update(rows)
+            if not rows:
+                unlisted.append((slack, name))
+        listed = [end for end in ends if end not in unlisted]
+        if listed:
+            print(f"pending {check}: {len(listed)} ends listed, worst {listed[0][0]:.1f} ps")
+        if unlisted:
+            names = ", ".join(f"{name} {slack:.1f}" for slack, name in unlisted[:3])
+            misses[check] = f"{unlisted[0][0]:.1f} ps on {len(unlisted)} ends ({names})"
     for key, figure in misses.items():
         if key in pending:
+            used.add(key)
             print(f"pending {key}: {figure}")
         else:
             print(f"FAIL {key}: {figure}, not in {args.pending}")
             failed = True
     for key in pending:
-        if key not in misses:
+        if key not in used:
             print(f"FAIL {key} is listed in {args.pending} but nothing misses")
             failed = True
     print("routed check " + ("failed" if failed else "passed") + f" for the {args.level}")

@@ -1,8 +1,11 @@
 # ROUTED DESIGN
 # The final database with the flow's constraints and extraction, each corner
-# that the flow times reading the same SPEF.
+# that the flow times reading the same SPEF. The constraints are read again
+# on the built tree, as before each repair, so that the port budgets count
+# from the registers' mean clock arrival.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+source $::env(FLOW_ROOT)/flow/common/sdc_again.tcl
 set out $::env(ROUTED_CHECK_DIR)
 file mkdir $out
 

@@ -66,6 +66,14 @@ def main():
         cases.append(("setup miss listed for another corner", root / "setup",
                       "zpad_routed_top:setup/fast   -20.7 ps on 2 ends\n", 1))
 
+        cases.append(("setup miss listed by end", root / "setup",
+                      "zpad_routed_top:setup/slow:u_a.value_reg*   -20.7 ps on 2 ends\n", 0))
+        cases.append(("setup miss with one end outside the listed pattern", root / "setup",
+                      "zpad_routed_top:setup/slow:u_a.value_reg[3]*   -20.7 ps\n", 1))
+        cases.append(("listed pattern that matches no failing end", root / "setup",
+                      "zpad_routed_top:setup/slow:u_a.value_reg*   -20.7 ps\n"
+                      "zpad_routed_top:setup/slow:u_b.*   gone\n", 1))
+
         write_reports(root / "drc", drc=MARKER)
         cases.append(("router marker", root / "drc", "", 1))
         cases.append(("router marker listed", root / "drc", "zpad_routed_top:drc   one short\n", 0))
