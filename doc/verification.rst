@@ -415,3 +415,28 @@ between a slice's wires and the top's wires above it is in neither file.
 ``tests/cases/flat_timing_faults.py`` (``make flat-timing-faults``) plants a
 heavy net, a short period, missing, swapped and cut parasitics, an unknown
 cell, an empty slice and a pending row left behind; each fails the check.
+
+Routed check
+------------
+
+After routing, ``make routed-check-slice`` and ``make routed-check-top`` time
+each level's final database in the flow's own constraints and extraction at
+the two corners that the flow times (slow and fast), and run the router's
+DRC check over the whole layout (``flow/common/routed_check.tcl``).
+``scripts/routed_check.py`` fails on a negative setup or hold slack or on a
+DRC marker unless ``signoff/pending`` lists it, on a listed row under which
+nothing misses, and on a missing report or an unread line. A row
+``zpad_routed_LEVEL:SIDE/CORNER`` lists every failing end at that side and
+corner, and ``zpad_routed_LEVEL:SIDE/CORNER:PATTERN`` only the ends whose
+names match, so that a listed kind of miss hides no other. Both steps run in
+``make test`` and ``make signoff``. ``tests/cases/routed_check_faults.py``
+(``make routed-check-faults``) runs the reader on fifteen report sets of its
+own: a clean layout passes, and a setup miss, a router marker, a pattern
+that leaves one end out, a stale row, a negative worst slack without failing
+ends, garbled, empty and missing reports all fail.
+
+The flow's constraints are stricter than sign-off's in two places, so the
+top's check lists readings that sign-off does not share: ``scan_en`` is
+timed in one core cycle so that it gets a buffer tree, and every output
+keeps 30 ps in hand for flat timing, in a timer that counts an output budget
+from the reference register's early arrival.
