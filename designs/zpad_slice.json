@@ -75,10 +75,10 @@
       "+test=backpressure",
       "+test=commands",
       "+test=corners",
-      "+test=clamp",
       "+test=stale",
-      "+test=slow_id",
-      "+test=tables"
+      "+test=tables",
+      "+test=aw_after_w",
+      "+test=pad_pair"
     ]
   },
   "spec": "doc/slice.rst",
