@@ -76,6 +76,17 @@ closure_06 (E5)   top    routed  -26.3     -0.51     -0.15     4,512     0      
                                                                          (flow)
 closure_06 (E6)   top    routed  -18.0     -0.38     -0.25     4,512     0         172,273     working
                                                                          (flow)
+closure_07 (M)    top    routed  -14.6     -0.05     -0.85     4,147     0         172,273     9f4c0f3
+                                 (part)              (part)
+closure_07 (A)    top    routed  -108.2    -6.02     +0.73     4,147     0         172,273     working
+                                 (flow)              (flow)
+closure_07 (B)    top    route   -95.8     -10.25    -6.2      5,363     not read  172,273     working
+                         (cut)   (flow)              (flow)
+closure_07 (C)    top    routed  -194.2    -3.17     +0.60     4,147     0         172,273     working
+                                 (flow)              (flow)
+signoff_slice_07  slice  routed  +15.3     0.00      +8.0      525       0         33,376      621ae38
+signoff_top_07    top    routed  -14.6     -0.05     -0.85     4,147     0         172,273     621ae38
+flat_07           both   routed  -8.6      -0.02     -2.3      n/a       n/a       n/a         621ae38
 ================  =====  ======  ========  ========  ========  ========  ========  ==========  =======
 
 The ``closure_03`` rows were laid out from working copies between commits
@@ -99,12 +110,22 @@ sizing ECO of commit 7868d68 and E4 to E6 with working changes of it. Their
 timing comes from ``signoff run --only`` into folders of their own, which is
 no sign-off; runs A to C stopped after global routing.
 
-The runs of record (``signoff_*_06``, release 1.0) come from ``make signoff
+The ``closure_07`` rows are the top on the mended RTL of commit 9f4c0f3:
+run M was laid out in the working build at 12 threads, and its slack is
+partial ("part"), from ``signoff run --only slack``; runs A to C were laid out at 6
+threads from working copies on top of it, with the flow's own figures, and
+run B's routing was cut off as not converging ("cut"). Runs 07 (``signoff_*_07``)
+come from ``make signoff`` in a clean checkout of commit 621ae38, with 12
+threads for the layouts and ``--record``, so they wrote ``signoff.csv``; the
+top's verdict is OPEN, with its misses in ``signoff/pending``.
+
+The runs of record of release 1.0 (``signoff_*_06``) come from ``make signoff
 SIGNOFF_FLAGS=--release`` in a clean checkout of commit 17fd72f, with 12
 threads for the layouts; CI runs both with 8, so its figures can differ a
 little from these. ``signoff.csv`` holds the figures that the sign-off
 command compares its runs with; a release run can't write it, so it holds
-run 05's, which run 06's match within the ``record`` check's 2%.
+run 07's now, and held run 05's until then, which run 06's match within
+the ``record`` check's 2%.
 
 Later RTL changes need a reason from a report, a review or a failing test,
 recorded here. Two have been made since the RTL freeze at 8a5daa1: commit
@@ -128,3 +149,11 @@ of two prepared next values; the row buffers' read select copied), for the
 setup misses of ``signoff_top_03.rst`` and of the working runs of
 ``closure_03.rst``. The testbench, coverage, mutants, gate simulation and the
 equivalence of the final netlists pass after them (``signoff_top_04.rst``).
+
+Commit 9f4c0f3 changed the top's RTL for two functional faults, with no
+timing aim: the W channel waited for its write address, which AXI4 forbids
+a master to do, and the command parser let a second pad command in while the
+first was starting. The new runs ``aw_after_w`` and ``pad_pair`` of the
+testbench fail on the RTL before it and pass after it, and the testbench,
+coverage, mutants, gate simulation and the equivalence of the final netlists
+pass (``signoff_top_07.rst``).
