@@ -226,7 +226,9 @@ the order of their events.
 =======  =====================  ==============================================
 
 Bits not listed are 0. A pad command finishes two cycles after its last write
-response has been received. The read and write error bits say that at least
+response has been received. The word of a packet that closes in the cycle
+after a pad command finishes can leave before or after the completion word.
+The read and write error bits say that at least
 one response of that pad command had a nonzero ``rresp`` or ``bresp``. The
 block uses the data of a beat with a read error as it arrives and writes every
 beat whatever its response.

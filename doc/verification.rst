@@ -234,10 +234,13 @@ runs leave assertions out. The ``commands`` run holds the status stream while
 its second pad command finishes and closes packets well after the completion
 until the queue is full, but a copy of the RTL with this mutant passes every
 run in the simulator. The interface note (Status words) has a pad command
-finish two cycles after its last write response, so the late word keeps the
-stated order and the swapped pair breaks it. The status checker lets words
-whose events lie up to eight cycles apart leave in either order, so no run
-fails on the swap, and the mutant survives.
+finish two cycles after its last write response, and lets the word of a
+packet that closes in the cycle after that leave before or after the
+completion word. A beat taken three cycles after the last write response
+closes its packet in that cycle, so the swapped pair keeps the stated order,
+and so does the late word. The status checker lets words whose events lie up
+to eight cycles apart leave in either order as well, so no run fails on the
+swap, and the mutant survives.
 
 The slice's sign-off run of ``make signoff`` (run record Slice, whole sign-off
 run 02) drew four survivors of its own: the three below and bit 4 of entry
@@ -314,9 +317,10 @@ register's reset removed                   valid (kept        that raises ``samp
 ``zpad_status.sv:66``, ``reserved[0]``     survives (timing   a waiting completion word leaves one
 stuck at 1                                 and order)         cycle late, or after a packet's word
                                                               that closed in its cycle of acceptance,
-                                                              which breaks the interface note's
-                                                              order inside the status checker's
-                                                              eight-cycle window
+                                                              an order that the interface note
+                                                              allows for a packet that closes in
+                                                              the cycle after a pad command
+                                                              finishes
 ``zpad_row_output.sv:58``, the lane        killed by the      the turn is not reset, so from all ones
 turn's reset removed                       slice bench        lane 1's rows leave first, which the top
                                            (``corner``)       hides and the row order check catches
