@@ -42,6 +42,39 @@ include tests/unit/slice/slice.mk
 -include tools/flat.mk
 -include tools/handoff.mk
 
+# WINDOW MOVES AT THE TOP
+# The cell changes at the frame port's windows are chosen in OpenROAD's timer,
+# which reads port budgets as sign-off does, on the sized and routed top
+# (flow/top/window_moves.tcl); the ECO stage in tools/top.mk applies them.
+WINDOW_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+WINDOW_LEF = $(FLOW_HOME)/platforms/asap7/lef
+window_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(sort $(wildcard $(WINDOW_NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*))))) \
+  $(WINDOW_NLDM)/fakeram_256x128.lib
+# Margins in the script's reading of both corners at once. Flat timing read
+# the top's own hold ends up to 1.45 ps harsher than the top alone did in run
+# 07 (shift mode), so hold keeps 2 ps.
+TOP_WINDOW_SETUP_MARGIN ?= 1.5
+TOP_WINDOW_HOLD_MARGIN ?= 2
+# A copy's new wires are judged only once routed, so it needs more in hand.
+TOP_WINDOW_COPY_MARGIN ?= 3
+TOP_WINDOW_EDITS = $(TOP_RESULTS)/5_5_window_edits.tcl
+
+.PHONY: window-moves-top
+window-moves-top:
+	test -s $(TOP_RESULTS)/5_4_sized.def
+	rm -f $(TOP_WINDOW_EDITS)
+	WINDOW_DEF=$(TOP_RESULTS)/5_4_sized.def \
+	WINDOW_LEFS="$(WINDOW_LEF)/asap7_tech_1x_201209.lef $(addprefix $(WINDOW_LEF)/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef) $(WINDOW_LEF)/fakeram_256x128.lef $(SLICE_VIEWS)/zpad_slice.lef" \
+	WINDOW_SS_LIBS="$(call window_libs,SS) $(SLICE_VIEWS)/zpad_slice_slow.lib" \
+	WINDOW_FF_LIBS="$(call window_libs,FF) $(SLICE_VIEWS)/zpad_slice_fast.lib" \
+	WINDOW_SDC=constraints/zpad_top_func.sdc FLOW_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	WINDOW_SETUP_MARGIN=$(TOP_WINDOW_SETUP_MARGIN) WINDOW_HOLD_MARGIN=$(TOP_WINDOW_HOLD_MARGIN) \
+	WINDOW_COPY_MARGIN=$(TOP_WINDOW_COPY_MARGIN) WINDOW_EDITS=$(TOP_WINDOW_EDITS) \
+	  openroad -no_init -threads $(TOP_THREADS) -exit flow/top/window_moves.tcl > $(TOP_RESULTS)/5_5_window_moves.log 2>&1
+	grep '^WINDOW: ' $(TOP_RESULTS)/5_5_window_moves.log
+	test -s $(TOP_WINDOW_EDITS)
+
 # SCAN CHAINS
 # The chains are traced in netlists written from the final layouts, and
 # shifted in the simulator through tools/poppy.mk.
@@ -336,7 +369,7 @@ early-top:
 TEST_STEPS := model-test ir-path-test formal-footprint formal-footprint-fault formal-walker-plane formal-walker-plane-fault formal-combiner-written formal-combiner-written-fault formal-sequencer-column formal-sequencer-column-fault unit-datapath slice-unit unit-top bench-slice bench-top bench-sim-faults \
               place-slice check-floorplan-slice check-floorplan-faults early-slice final-slice routed-check-slice \
               views-slice equiv-slice synth-top floorplan-top place-top check-floorplan-top measure-top \
-              early-top cts-top grt-top route-top eco-top final-top routed-check-top equiv-top measure-final \
+              early-top cts-top grt-top route-top eco-top eco-window-top final-top routed-check-top equiv-top measure-final \
               scan-slice scan-faults flat-spef-cases routed-check-faults
 
 .PHONY: test flat-spef-cases routed-check-faults
@@ -368,7 +401,7 @@ test:
 # flat timing in both modes at both corners, the scan shift of every chain,
 # the four-state run, the floorplan, utilization, channel and SLVT figures.
 SIGNOFF_STEPS := final-slice routed-check-slice views-slice signoff-slice \
-                 synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top routed-check-top signoff-top \
+                 synth-top floorplan-top place-top cts-top grt-top route-top eco-top eco-window-top final-top routed-check-top signoff-top \
                  flat-timing flat-spef-identity scan-slice scan-top xcheck check-floorplan-slice check-floorplan-top \
                  measure-final
 
