@@ -79,6 +79,18 @@ eco-top:
 	TOP_ECO_INPUT=5_route_pre_eco.odb TOP_ECO_MARGIN=$(TOP_ECO_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_PORT_MARGIN=$(TOP_ECO_PORT_MARGIN) $(TOP_ORFS) \
 	  RUN_SCRIPT=$(CURDIR)/tools/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	grep -q '^ECO: follow_edits' $(TOP_BUILD)/logs/asap7/zpad_top/base/5_4_eco.log
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_sized.odb
+	ODB_FILE=$(TOP_RESULTS)/5_4_sized.odb DEF_FILE=$(TOP_RESULTS)/5_4_sized.def $(TOP_TO_DEF)
+
+# The window ECO starts from the sizing ECO's database each time, applies the
+# cell changes that the window moves chose on it, and writes the database
+# that the last stage reads.
+eco-window-top:
+	rm -f $(TOP_RESULTS)/6_* $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.def
+	$(MAKE) --no-print-directory window-moves-top
+	TOP_WINDOW_INPUT=5_4_sized.odb TOP_WINDOW_EDITS=$(TOP_WINDOW_EDITS) $(TOP_ORFS) \
+	  RUN_SCRIPT=$(CURDIR)/tools/top_window_eco.tcl RUN_LOG_NAME_STEM=5_5_window run
+	grep '^WINDOW ECO: ' $(TOP_BUILD)/logs/asap7/zpad_top/base/5_5_window.log
 	ODB_FILE=$(TOP_RESULTS)/5_route.odb DEF_FILE=$(TOP_RESULTS)/5_route.def $(TOP_TO_DEF)
 
 final-top:
@@ -86,7 +98,7 @@ final-top:
 	$(TOP_ORFS) -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
 	test -s $(TOP_RESULTS)/6_final.gds
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top eco-window-top final-top
 
 # ROUTED CHECK
 TOP_ROUTED_CHECK = build/routed_check/top
