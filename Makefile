@@ -53,27 +53,39 @@ window_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,
   $(WINDOW_NLDM)/fakeram_256x128.lib
 # Margins in the script's reading of both corners at once. Flat timing read
 # the top's own hold ends up to 1.45 ps harsher than the top alone did in run
-# 07 (shift mode), so hold keeps 2 ps.
+# 07 (shift mode), so hold keeps 2 ps. A move may take another end that it
+# reaches down to its guard: with guards at the margins, the ready inputs'
+# shared buffers could not change, and the W channel's select copies kept
+# 4.7 ps of their setup miss (runs/closure_08.rst).
 TOP_WINDOW_SETUP_MARGIN ?= 1.5
 TOP_WINDOW_HOLD_MARGIN ?= 2
-# A copy's new wires are judged only once routed, so it needs more in hand.
+TOP_WINDOW_SETUP_GUARD ?= 0.3
+TOP_WINDOW_HOLD_GUARD ?= 0.3
+# Copies stay off (flow/top/window_moves.tcl); a copy's new wires are judged
+# only once routed, so it would need more in hand.
 TOP_WINDOW_COPY_MARGIN ?= 3
-TOP_WINDOW_EDITS = $(TOP_RESULTS)/5_5_window_edits.tcl
+# The ECO stage runs the moves twice: on the sized top, and on the first
+# pass's routed and extracted result, where resized cells' pins and the
+# router's changes move a few ends by a fraction of a picosecond.
+WINDOW_MOVES_DEF ?= $(TOP_RESULTS)/5_4_sized.def
+WINDOW_MOVES_EDITS ?= $(TOP_RESULTS)/5_5_window_edits.tcl
+WINDOW_MOVES_COPIES ?= 0
 
 .PHONY: window-moves-top
 window-moves-top:
-	test -s $(TOP_RESULTS)/5_4_sized.def
-	rm -f $(TOP_WINDOW_EDITS)
-	WINDOW_DEF=$(TOP_RESULTS)/5_4_sized.def \
+	test -s $(WINDOW_MOVES_DEF)
+	rm -f $(WINDOW_MOVES_EDITS)
+	WINDOW_DEF=$(WINDOW_MOVES_DEF) \
 	WINDOW_LEFS="$(WINDOW_LEF)/asap7_tech_1x_201209.lef $(addprefix $(WINDOW_LEF)/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef) $(WINDOW_LEF)/fakeram_256x128.lef $(SLICE_VIEWS)/zpad_slice.lef" \
 	WINDOW_SS_LIBS="$(call window_libs,SS) $(SLICE_VIEWS)/zpad_slice_slow.lib" \
 	WINDOW_FF_LIBS="$(call window_libs,FF) $(SLICE_VIEWS)/zpad_slice_fast.lib" \
 	WINDOW_SDC=constraints/zpad_top_func.sdc FLOW_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	WINDOW_SETUP_MARGIN=$(TOP_WINDOW_SETUP_MARGIN) WINDOW_HOLD_MARGIN=$(TOP_WINDOW_HOLD_MARGIN) \
-	WINDOW_COPY_MARGIN=$(TOP_WINDOW_COPY_MARGIN) WINDOW_EDITS=$(TOP_WINDOW_EDITS) \
-	  openroad -no_init -threads $(TOP_THREADS) -exit flow/top/window_moves.tcl > $(TOP_RESULTS)/5_5_window_moves.log 2>&1
-	grep '^WINDOW: ' $(TOP_RESULTS)/5_5_window_moves.log
-	test -s $(TOP_WINDOW_EDITS)
+	WINDOW_SETUP_GUARD=$(TOP_WINDOW_SETUP_GUARD) WINDOW_HOLD_GUARD=$(TOP_WINDOW_HOLD_GUARD) \
+	WINDOW_COPY_MARGIN=$(TOP_WINDOW_COPY_MARGIN) WINDOW_COPIES=$(WINDOW_MOVES_COPIES) WINDOW_EDITS=$(WINDOW_MOVES_EDITS) \
+	  openroad -no_init -threads $(TOP_THREADS) -exit flow/top/window_moves.tcl > $(basename $(WINDOW_MOVES_EDITS)).log 2>&1
+	grep '^WINDOW: ' $(basename $(WINDOW_MOVES_EDITS)).log
+	test -s $(WINDOW_MOVES_EDITS)
 
 # SCAN CHAINS
 # The chains are traced in netlists written from the final layouts, and

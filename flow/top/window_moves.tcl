@@ -17,22 +17,32 @@
 # kit's regular voltage, which nothing else in the flow uses) and in the
 # neighbouring drives, and the last clock buffer ahead of the register the
 # other way round (a faster one clocks the register earlier, for hold). It
-# keeps the change that gains most at the end while the other side's worst
-# slack stays above its margin or its value before, and neither side loses
-# negative slack in sum; setup is mended first in each round. An end that
-# still misses setup may then take the cell after a buffer from up to three
-# buffers further ahead: the cell itself where it drives only that path,
-# otherwise a copy of it, where setup gains in sum. The kept changes
-# are written for the layout's ECO stage, which routes them. Registers and
-# clock gates are left alone.
+# keeps the change that gains most at the end while no other end that the
+# cell reaches, on either side, falls further below a guard that lies under
+# the margin, and neither side loses negative slack in sum. Hold is mended
+# first in each round, setup then.
 #
-# Inputs (environment): WINDOW_DEF, WINDOW_LEFS, WINDOW_SS_LIBS, WINDOW_FF_LIBS,
-# WINDOW_SDC, FLOW_ROOT, PLATFORM_DIR, WINDOW_SETUP_MARGIN, WINDOW_HOLD_MARGIN,
-# WINDOW_COPY_MARGIN, WINDOW_EDITS; WINDOW_SPEF_AGAIN, if set, reads the
-# extraction that an earlier run wrote beside the edits instead of extracting.
+# With WINDOW_COPIES set to 1, an end that still misses setup may then take
+# the cell after a buffer from up to three buffers further ahead: the cell
+# itself where it drives only that path, otherwise a copy of it. A trial
+# takes the extraction off the nets that it touches, and on run 07's top the
+# copy kept for u_aw_channel.output_valid left it 1.4 ps short of hold once
+# routed, so the flow leaves copies off (runs/closure_08.rst).
+#
+# The kept changes are written for the layout's ECO stage, which routes them.
+# Registers and clock gates are left alone.
+#
+# Inputs (environment): WINDOW_DEF, WINDOW_LEFS, WINDOW_SS_LIBS,
+# WINDOW_FF_LIBS, WINDOW_SDC, FLOW_ROOT, PLATFORM_DIR, WINDOW_SETUP_MARGIN,
+# WINDOW_HOLD_MARGIN, WINDOW_SETUP_GUARD, WINDOW_HOLD_GUARD,
+# WINDOW_COPY_MARGIN, WINDOW_COPIES (1 or 0), WINDOW_EDITS. WINDOW_SPEF_AGAIN,
+# if set, reads the extraction that an earlier run wrote beside the edits
+# instead of extracting.
 
 set setup_margin $::env(WINDOW_SETUP_MARGIN)
 set hold_margin $::env(WINDOW_HOLD_MARGIN)
+set guards(setup) $::env(WINDOW_SETUP_GUARD)
+set guards(hold) $::env(WINDOW_HOLD_GUARD)
 
 foreach lef $::env(WINDOW_LEFS) { read_lef $lef }
 define_corners SS FF
@@ -51,7 +61,7 @@ foreach line [split [read $rc_file] \n] {
   }
 }
 close $rc_file
-set spef [file join [file dirname $::env(WINDOW_EDITS)] 5_5_window.spef]
+set spef [file rootname $::env(WINDOW_EDITS)].spef
 if {![info exists ::env(WINDOW_SPEF_AGAIN)] || ![file exists $spef]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -150,6 +160,45 @@ proc window_short {side margin} {
   return $total
 }
 
+# What the ends that a cell reaches lack of a margin, summed, but for one
+# end: for a cell of a data path, the ends of the paths through its output;
+# for a clock buffer, the paths into and out of the registers that it clocks.
+proc window_local_short {inst_name kind side margin {skip ""}} {
+  set delay [expr {$side eq "setup" ? "max" : "min"}]
+  set inst [get_cells $inst_name]
+  set output [get_pins -of_objects $inst -filter "direction==output"]
+  if {$kind eq "clock"} {
+    set sinks [lmap pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] { $pin instance }]
+    set searches [list [list -to $sinks] [list -from $sinks]]
+  } else {
+    set searches [list [list -through $output]]
+  }
+  set total 0.0
+  set seen {}
+  foreach search $searches {
+    foreach end [sta::find_timing_paths -path_delay $delay {*}$search -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+      set name [get_full_name [get_property $end endpoint]]
+      if {$name eq $skip || [dict exists $seen $name]} continue
+      dict set seen $name 1
+      set total [expr {$total + $margin - [get_property $end slack]}]
+    }
+  }
+  return $total
+}
+
+# The same for the paths through a net.
+proc window_net_short {net side margin {skip ""}} {
+  set delay [expr {$side eq "setup" ? "max" : "min"}]
+  set total 0.0
+  foreach end [sta::find_timing_paths -path_delay $delay -through [get_nets $net] -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $margin] {
+    if {[get_full_name [get_property $end endpoint]] eq $skip} continue
+    set total [expr {$total + $margin - [get_property $end slack]}]
+  }
+  return $total
+}
+
 proc window_movable {inst} {
   set cell [get_property $inst ref_name]
   if {[string match *DFF* $cell] || [string match SDF* $cell] || [string match ICG* $cell] || [string match DHL* $cell]} { return 0 }
@@ -175,7 +224,7 @@ proc window_round {side margin other other_margin} {
       set pin [get_property $point pin]
       if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
       set inst [$pin instance]
-      if {[window_movable $inst]} { set cells [linsert $cells 0 [list [get_full_name $inst] $side 1]] }
+      if {[window_movable $inst]} { set cells [linsert $cells 0 [list [get_full_name $inst] $side 1 data]] }
     }
     # The last buffer of the capture clock: a faster one clocks the register
     # earlier, for hold, and a slower one later, for setup.
@@ -185,7 +234,7 @@ proc window_round {side margin other other_margin} {
       if {[llength $driver] == 1 && ![get_property $driver is_port]} {
         set leaf [$driver instance]
         if {[string match BUF* [get_property $leaf ref_name]]} {
-          lappend cells [list [get_full_name $leaf] [expr {$side eq "setup" ? "hold" : "setup"}] 0]
+          lappend cells [list [get_full_name $leaf] [expr {$side eq "setup" ? "hold" : "setup"}] 0 clock]
         }
       }
     }
@@ -193,21 +242,28 @@ proc window_round {side margin other other_margin} {
   }
   foreach {stop_name cells} $work {
     foreach item $cells {
-      lassign $item inst_name direction regular
+      lassign $item inst_name direction regular kind
       set before [window_end_slack [get_pins $stop_name] $side]
       if {$before >= $margin} break
       set inst [get_cells $inst_name]
       set cell [get_property $inst ref_name]
-      set other_floor [expr {min([window_worst $other], $other_margin)}]
       set tns_before [window_tns $side]
       set other_tns_before [window_tns $other]
+      # No other end that the cell reaches may lose slack below its guard,
+      # which lies under the margin that the ends are mended to.
+      set guard $::guards($side)
+      set other_guard $::guards($other)
+      set local_before [window_local_short $inst_name $kind $side $guard $stop_name]
+      set other_local_before [window_local_short $inst_name $kind $other $other_guard]
       set best $cell
       set best_slack $before
       foreach candidate [window_variants $cell $direction $regular] {
         replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
         set after [window_end_slack [get_pins $stop_name] $side]
-        if {$after > $best_slack + 0.2 && [window_worst $other] >= $other_floor - 0.05 \
-            && [window_tns $side] >= $tns_before - 0.2 && [window_tns $other] >= $other_tns_before - 0.2} {
+        if {$after > $best_slack + 0.2 \
+            && [window_tns $side] >= $tns_before - 0.2 && [window_tns $other] >= $other_tns_before - 0.2 \
+            && [window_local_short $inst_name $kind $side $guard $stop_name] <= $local_before + 0.1 \
+            && [window_local_short $inst_name $kind $other $other_guard] <= $other_local_before + 0.1} {
           set best $candidate
           set best_slack $after
         }
@@ -231,10 +287,8 @@ proc window_report {label} {
 
 window_report before
 for {set round 1} {$round <= 4} {incr round} {
-  # Setup first: a hold move may take setup slack down to the worst setup
-  # slack or the margin, whichever is lower, so it should find setup met.
-  set changed [window_round setup $setup_margin hold $hold_margin]
-  incr changed [window_round hold $hold_margin setup $setup_margin]
+  set changed [window_round hold $hold_margin setup $setup_margin]
+  incr changed [window_round setup $setup_margin hold $hold_margin]
   window_report "round $round ($changed changes)"
   if {!$changed} break
 }
@@ -268,11 +322,13 @@ proc window_is_buffer {inst_name} {
   string match BUF* [get_property [get_cells $inst_name] ref_name]
 }
 
-foreach end [sta::find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-  -slack_max $setup_margin -sort_by_slack] {
-  lappend copy_ends [get_full_name [get_property $end endpoint]]
+set copy_ends {}
+if {$::env(WINDOW_COPIES)} {
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack] {
+    lappend copy_ends [get_full_name [get_property $end endpoint]]
+  }
 }
-if {![info exists copy_ends]} { set copy_ends {} }
 foreach stop_name $copy_ends {
   if {[get_property [get_pins $stop_name] is_port]} continue
   set before [window_end_slack [get_pins $stop_name] setup]
@@ -296,6 +352,10 @@ foreach stop_name $copy_ends {
       lappend sources [window_pin_net [get_pins $b_in]]
     }
     set c_net [window_pin_net [get_pins $c_out]]
+    set net_shorts {}
+    foreach net [concat $sources [list $c_net]] {
+      dict set net_shorts $net [list [window_net_short $net setup $setup_margin $stop_name] [window_net_short $net hold $hold_margin]]
+    }
     set fanout [llength [get_pins -of_objects [get_nets $c_net] -filter "direction==input"]]
     set in_net [window_pin_net [get_pins $c_in]]
     foreach source $sources {
@@ -325,6 +385,10 @@ foreach stop_name $copy_ends {
       set good [expr {$after > $best_slack + 0.5 && $after >= $clone_margin \
         && [window_worst hold] >= $hold_floor - 0.05 && [window_tns hold] >= $hold_tns_before - 0.2 \
         && [window_tns setup] >= $setup_tns_before + 0.5}]
+      dict for {net shorts} $net_shorts {
+        if {[window_net_short $net setup $setup_margin $stop_name] > [lindex $shorts 0] + 0.1
+            || [window_net_short $net hold $hold_margin] > [lindex $shorts 1] + 0.1} { set good 0 }
+      }
       puts [format "WINDOW: try %s: %.2f ps at %s%s" $move $after $stop_name [expr {$good ? "" : ", not kept"}]]
       # Undo, and keep the best in the end.
       if {$fanout == 1} {
