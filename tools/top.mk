@@ -82,15 +82,23 @@ eco-top:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_sized.odb
 	ODB_FILE=$(TOP_RESULTS)/5_4_sized.odb DEF_FILE=$(TOP_RESULTS)/5_4_sized.def $(TOP_TO_DEF)
 
-# The window ECO starts from the sizing ECO's database each time, applies the
-# cell changes that the window moves chose on it, and writes the database
-# that the last stage reads.
+# The window ECO starts from the sizing ECO's database each time. Its first
+# pass applies the moves chosen on that database, and its second those chosen
+# on the first pass's routed and extracted result; the second writes the
+# database that the last stage reads.
 eco-window-top:
-	rm -f $(TOP_RESULTS)/6_* $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.def
+	rm -f $(TOP_RESULTS)/6_* $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.def $(TOP_RESULTS)/5_5_* $(TOP_RESULTS)/5_6_*
 	$(MAKE) --no-print-directory window-moves-top
-	TOP_WINDOW_INPUT=5_4_sized.odb TOP_WINDOW_EDITS=$(TOP_WINDOW_EDITS) $(TOP_ORFS) \
+	TOP_WINDOW_INPUT=5_4_sized.odb TOP_WINDOW_EDITS=$(TOP_RESULTS)/5_5_window_edits.tcl $(TOP_ORFS) \
 	  RUN_SCRIPT=$(CURDIR)/tools/top_window_eco.tcl RUN_LOG_NAME_STEM=5_5_window run
 	grep '^WINDOW ECO: ' $(TOP_BUILD)/logs/asap7/zpad_top/base/5_5_window.log
+	mv $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_window.odb
+	ODB_FILE=$(TOP_RESULTS)/5_5_window.odb DEF_FILE=$(TOP_RESULTS)/5_5_window.def $(TOP_TO_DEF)
+	$(MAKE) --no-print-directory window-moves-top WINDOW_MOVES_DEF=$(TOP_RESULTS)/5_5_window.def \
+	  WINDOW_MOVES_EDITS=$(TOP_RESULTS)/5_6_window_edits.tcl
+	TOP_WINDOW_INPUT=5_5_window.odb TOP_WINDOW_EDITS=$(TOP_RESULTS)/5_6_window_edits.tcl $(TOP_ORFS) \
+	  RUN_SCRIPT=$(CURDIR)/tools/top_window_eco.tcl RUN_LOG_NAME_STEM=5_6_window run
+	grep '^WINDOW ECO: ' $(TOP_BUILD)/logs/asap7/zpad_top/base/5_6_window.log
 	ODB_FILE=$(TOP_RESULTS)/5_route.odb DEF_FILE=$(TOP_RESULTS)/5_route.def $(TOP_TO_DEF)
 
 final-top:
