@@ -8,10 +8,11 @@ port to memory, two AXI4-Stream ports to the command processor and 40 scan
 chains. The chip sees only the top. The slice is handed over as well, so that
 the chip can time and analyze the block flat.
 
-Both levels are signed off at the release bars of the sign-off command, and
-the block meets timing flat (runs signoff_slice_06 and signoff_top_06, from
-commit 17fd72f, release 1.0). What stays open is in the project's overview
-(Zeunerite-PAD, Status).
+Both levels are signed off, and the block meets timing flat (runs
+signoff_slice_08 and signoff_top_08). The release bars of the sign-off
+command were last run on release 1.0 (commit 17fd72f), whose RTL has two
+faults that the current design mends. What stays open is in the project's
+overview (Zeunerite-PAD, Status).
 
 The handoff
 -----------

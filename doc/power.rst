@@ -6,13 +6,13 @@ and VSS bumps over the whole die, through M9 and M8 strap arrays, an M7 mesh
 and the slices' M6 supply pins. The specification (Power grid) gives the grid
 of each level and the split of the drop limit: 3% per rail at 1.25 times the
 virus power, which is 2.4% at the virus power, shared as 2.0% for the top and
-0.4% for the slice. This note gives the results of the runs of record of
-``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
-17fd72f, release 1.0 (run records Slice, whole sign-off run 06 and Top, whole
-sign-off run 06). The slice's layout is that of run 03, and the top's drop
-equals that of runs 03, 04 and 05 to the microvolt, at the same places; run
-06's top differs from run 05's only by 28 buffers sized up on the scan
-outputs.
+0.4% for the slice. This note gives the results of ``make signoff`` in a
+clean checkout, runs 08 (run records Slice, whole sign-off run 08 and Top,
+whole sign-off run 08). The slice's layout is that of run 03, and the top's
+drop equals that of release 1.0 (runs 06) to 0.001%, at the same places:
+the top of run 08 differs from release 1.0's by the two RTL mends and the
+window ECO's cell swaps, and each rail's worst point lies at the middle of a
+slice's pins.
 
 Every power and drop figure below rests on the SRAMs' typical-only Liberty
 (``fakeram_256x128``, 33.3 mW of the slice's 73.6 mW), so all of them are
@@ -35,7 +35,7 @@ slice    VDD    73.6 mW     0.279% (1.95 mV)   0.349%             ``sram_clock_b
                                                                   (20.1, 129.9) um
 slice    VSS                0.287% (2.01 mV)   0.359%             ``clkbuf_0__016972_``
                                                                   (165.7, 43.2) um
-top      VDD    338.7 mW    1.668% (11.7 mV)   2.085%             u_slice1, middle of its M6 pins
+top      VDD    338.5 mW    1.668% (11.7 mV)   2.085%             u_slice1, middle of its M6 pins
                                                                   (130.4, 67.5) um
 top      VSS                1.871% (13.1 mV)   2.339%             u_slice3, middle of its M6 pins
                                                                   (456.6, 67.9) um
@@ -55,7 +55,7 @@ figures):
 Level    Setup, SS       Hold, FF
 =======  ==============  =============
 slice    +15.3 ps        +8.0 ps
-top      +2.4 ps         +0.101 ps
+top      +1.4 ps         +2.0 ps
 =======  ==============  =============
 
 

@@ -443,4 +443,6 @@ The flow's constraints are stricter than sign-off's in two places, so the
 top's check lists readings that sign-off does not share: ``scan_en`` is
 timed in one core cycle so that it gets a buffer tree, and every output
 keeps 30 ps in hand for flat timing, in a timer that counts an output budget
-from the reference register's early arrival.
+from the reference register's early arrival. Seven register ends of the top
+miss by up to 6.4 ps in the flow's reading only, and each has a row of its
+own, so that any other register end that misses fails the check.

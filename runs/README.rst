@@ -87,6 +87,17 @@ closure_07 (C)    top    routed  -194.2    -3.17     +0.60     4,147     0      
 signoff_slice_07  slice  routed  +15.3     0.00      +8.0      525       0         33,376      621ae38
 signoff_top_07    top    routed  -14.6     -0.05     -0.85     4,147     0         172,273     621ae38
 flat_07           both   routed  -8.6      -0.02     -2.3      n/a       n/a       n/a         621ae38
+closure_08 (W1)   top    routed  +2.0      not read  -0.82     4,147     0         172,273     working
+                                 (own)               (own)
+closure_08 (W5)   top    routed  -4.6      not read  -1.43     4,147     0         172,273     working
+                                 (own)               (own)
+closure_08 (W8)   top    routed  +1.4      not read  +1.78     4,147     0         172,273     working
+                                 (own)               (own)
+closure_08        top    routed  +1.4      not read  +2.02     4,147     0         172,273     9e43b28
+(W8+2)                           (own)               (own)
+signoff_slice_08  slice  routed  +15.3     0.00      +8.0      525       0         33,376      235a96e
+signoff_top_08    top    routed  +1.4      0.00      +2.0      4,147     0         172,273     5222c3a
+flat_08           both   routed  +1.9      0.00      +0.7      n/a       n/a       n/a         5222c3a
 ================  =====  ======  ========  ========  ========  ========  ========  ==========  =======
 
 The ``closure_03`` rows were laid out from working copies between commits
@@ -118,6 +129,15 @@ run B's routing was cut off as not converging ("cut"). Runs 07 (``signoff_*_07``
 come from ``make signoff`` in a clean checkout of commit 621ae38, with 12
 threads for the layouts and ``--record``, so they wrote ``signoff.csv``; the
 top's verdict is OPEN, with its misses in ``signoff/pending``.
+
+The ``closure_08`` rows are the window ECO on run 07's sized top, each
+trial in a build folder of its own, W1 to W8 with working copies of the
+moves script between commits 2e30dd5 and a6354eb, and W8+2 with the moves
+and the two-pass stage of commit 9e43b28. Their slack is the project's own
+reading ("own"): OpenSTA on the trial's routed DEF, the script's extraction
+with sign-off's settings, one mode and corner a session, which read run
+07's top exactly as sign-off did; it is no sign-off. Global route overflow
+is run 07's, since the trials start after routing.
 
 The runs of record of release 1.0 (``signoff_*_06``) come from ``make signoff
 SIGNOFF_FLAGS=--release`` in a clean checkout of commit 17fd72f, with 12
@@ -157,3 +177,10 @@ first was starting. The new runs ``aw_after_w`` and ``pad_pair`` of the
 testbench fail on the RTL before it and pass after it, and the testbench,
 coverage, mutants, gate simulation and the equivalence of the final netlists
 pass (``signoff_top_07.rst``).
+
+Runs 08 (``signoff_*_08``) come from ``make signoff`` in a clean checkout
+with 12 threads for the layouts and ``--record``: the slice's steps at
+commit 235a96e, and the top's from commit 9e43b28 on; the checkout moved to
+commit 696e589 during the top's window ECO and to 5222c3a during the top's
+sign-off run, each a change of ``signoff/pending`` alone
+(``signoff_top_08.rst``). Both levels pass.

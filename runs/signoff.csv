@@ -29,16 +29,16 @@ zpad_top,bench_virus_cycles,37716
 zpad_top,bench_virus_r_beats_per_cycle,0.5518
 zpad_top,bench_virus_samples_per_cycle,5.8645
 zpad_top,bench_virus_w_beats_per_cycle,0.2138
-zpad_top,cell_area_um2,8726.63
+zpad_top,cell_area_um2,8727
 zpad_top,core_area_um2,172273
 zpad_top,die_area_um2,172273
 zpad_top,excepted_endpoints,24
 zpad_top,exceptions,6
-zpad_top,hold_slack_ns,-0.000851
+zpad_top,hold_slack_ns,0.002019
 zpad_top,max_delays_ns,0.6734
 zpad_top,period_ns,0.6734
-zpad_top,power_mw,338.543
-zpad_top,setup_slack_ns,-0.014621
+zpad_top,power_mw,338.533
+zpad_top,setup_slack_ns,0.001375
 zpad_top,synth_cells,36578
 zpad_top,timed_endpoints,65341
-zpad_top,wire_length_um,822189
+zpad_top,wire_length_um,822216
