@@ -44,21 +44,28 @@ routed with no router marker.
 Trial  Moves                                        Moves' reading            After routing, one corner a
                                                     (both corners)            session
 =====  ===========================================  ========================  ===========================
-W1     hold first; LVT and SLVT, one drive each     setup -7.51 ps, hold      setup +1.98 ps (SS), hold
-       way; the worst slack of the other side may   -1.23 ps; 37 changes      -0.82 ps on 8 read data
-       not fall below its value or the margin;                                registers (FF), shift hold
-       last clock buffers; 1.5 ps setup, 1 ps hold                            +3.00 ps
+W1     hold first; LVT and SLVT, the same drive     setup +1.51 ps, hold      setup +1.98 ps (SS), hold
+       and the next two; the worst slack of the     -1.06 ps; 37 changes      -0.82 ps on 8 read data
+       other side may not fall below its value or                             registers (FF), shift hold
+       the margin; last clock buffers; margins                                +3.00 ps
+       1.5 ps (setup) and 1 ps (hold)
 W3     as W1, plus the regular voltage for hold     setup -4.72 ps            not routed
-       buffers and the plain and ``f`` cells of a   (``shown_copy[11]``),
-       drive; hold margin 2 ps                      hold +1.37 ps
+       buffers, the plain and ``f`` cells of a      (``shown_copy[9]``), and
+       drive, a hold margin of 2 ps, and copies     -2.78 ps after one copy
+                                                    (``shown_copy[11]``);
+                                                    hold +1.37 ps
+W4     as W3, setup first                           setup -2.76, hold         not routed
+                                                    +0.73 ps after copies
 W5     setup first; no other end that a cell        setup +0.83, hold         setup -4.59 ps
        reaches may fall below its margin; copies    +0.58 ps; 130 changes,    (``shown_copy[9]``), hold
-       of a cell ahead of its buffers               one copy                  -1.43 ps (``output_valid``,
+                                                    one copy                  -1.43 ps (``output_valid``,
                                                                               behind its copy)
-W7     hold first, guards at the margins, no        setup -4.72 ps            not routed
-       copies                                       (``shown_copy[9]``)
-W8     guards of 0.3 ps under the margins, no       setup +0.94, hold         setup +1.38 ps (SS), hold
-       floor on the other side's worst slack        +1.74 ps; 167 changes     +1.78 ps (FF), shift hold
+W6     hold first, no copies, guards per end of     setup -4.72 ps            not routed
+       0.5 ps (setup) and 1 ps (hold)               (``shown_copy[9]``),
+                                                    hold +1.37 ps
+W7     as W6, guards of 0.3 ps                      the same                  not routed
+W8     as W7, with no floor on the other side's     setup +0.94, hold         setup +1.38 ps (SS), hold
+       worst slack                                  +1.74 ps; 167 changes     +1.78 ps (FF), shift hold
                                                                               +5.32 ps
 W8+2   a second pass on W8's routed result          setup +1.17, hold         setup +1.38 ps (SS), hold
                                                     +1.76 ps; 9 changes       +2.02 ps (FF), shift hold
@@ -68,17 +75,17 @@ W8+2   a second pass on W8's routed result          setup +1.17, hold         se
 W1 closed setup but could not reach the read data registers' hold: their
 paths are chains of the weakest LVT buffers, whose smaller sizes are no
 slower at their light loads. The regular threshold voltage is slower, and
-took them over their margin in W3, but there the hold moves on the ready
-inputs' shared buffers took the W channel's select copies below zero setup
-again, since only the worst slack and the sum of negative slack guarded the
-other side. W5 and W7 guarded every end that a changed cell reaches at the
-full margins, and then no move on the shared buffers of ``m_axi_wready``
-could stand, so the select copies kept their miss. W5's copy of the
-inverter ahead of ``u_aw_channel.output_valid`` met its setup but, once
-routed, missed hold by 1.4 ps; a trial takes the extraction off the nets
-that it touches, so the copies are left off. W8 keeps the guard per end at
-0.3 ps on both sides, and dropped the floor on the other side's worst slack,
-which had held the shared buffers once most hold ends met their margin.
+took them over their margin from W3 on, but there the hold moves on the
+ready inputs' shared buffers took the W channel's select copies back below
+zero setup, since only the worst slack and the sum of negative slack
+guarded the other side. W5 guarded every end that a changed cell reaches at
+the full margins, and W6 and W7 at guards under them, but all three kept the
+floor on the other side's worst slack: once most hold ends met their margin,
+no move on the shared buffers of ``m_axi_wready`` could stand, and the
+select copies kept their miss. W5's copy of the inverter ahead of
+``u_aw_channel.output_valid`` met its setup but, once routed, missed hold by
+1.4 ps; a trial takes the extraction off the nets that it touches, so the
+copies are left off. W8 dropped the floor and kept the guard per end.
 
 Of W8's 167 changes, 126 put hold buffers into the regular threshold
 voltage, 22 took cells to SLVT and 19 to LVT or another LVT drive. Six of
@@ -86,9 +93,12 @@ them are last clock buffers, all made weaker, so that ``output_valid`` and
 the W channel's select copies, with the other registers on those six
 buffers, are clocked later.
 
-Trials W2, W4 and W6 were stopped without a result: the first on a crash
-(the script reused the timer's paths after a change), the second and third
-when the script was edited while the run read it.
+Other runs of the script ended without changes: one stopped as too slow
+while its guard walked every end within the margin, one crashed when a
+copy named a cell that both corners' libraries hold, one crashed when the
+script reused the timer's paths after a change, one (W2) was stopped since
+its variants left out a drive's plain cell, and one stopped when the script
+was edited while it ran.
 
 Run 08
 ------
