@@ -8,10 +8,11 @@ port to memory, two AXI4-Stream ports to the command processor and 40 scan
 chains. The chip sees only the top. The slice is handed over as well, so that
 the chip can time and analyze the block flat.
 
-Both levels are signed off, and the block meets timing flat (runs
-signoff_slice_08 and signoff_top_08). The release bars of the sign-off
-command were last run on release 1.0 (commit 17fd72f), whose RTL has two
-faults that the current design mends. What stays open is in the project's
+Both levels are signed off, and the block meets timing flat. Release 1.1
+(commit 341dbaa, tag ``v1.1``) passed the sign-off command's release bars at
+both levels (runs signoff_slice_09 and signoff_top_09), and the handoff was
+written from its layouts. Release 1.0 (commit 17fd72f) has two faults of the
+top's RTL that release 1.1 mends. What stays open is in the project's
 overview (Zeunerite-PAD, Status).
 
 The handoff
@@ -59,16 +60,16 @@ The insertion delay below is the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the ``clk`` pin in each timing view, for a rising
 edge with a 20 ps transition at the pin. The falling edge is 7 to 17 ps
 later, and the design uses only the rising edge. These figures come from
-the layouts of run 06 (signoff_slice_06, signoff_top_06): the slice's views
-of ``make views-slice`` and the top's of ``make handoff``, read by ``make
-clock-insertion`` (``scripts/clock_insertion.py``).
+the layouts of release 1.1 (signoff_slice_09, signoff_top_09): the slice's
+views of ``make views-slice`` and the top's of ``make handoff``, read by
+``make clock-insertion`` (``scripts/clock_insertion.py``).
 
 =====  ======  ===============  ===============
 Level  Corner  Min (ps)         Max (ps)
 =====  ======  ===============  ===============
-top    SS      336.8            399.9
-top    TT      255.8            310.1
-top    FF      209.4            258.6
+top    SS      342.1            412.5
+top    TT      260.7            316.0
+top    FF      214.1            263.9
 slice  SS      220.6            279.3
 slice  TT      167.8            215.6
 slice  FF      137.2            179.2
@@ -80,8 +81,9 @@ gates well ahead of its registers (Zeunerite-PAD, Status). After the tree is
 built, the branch that reaches only the top's registers is delayed by one
 buffer, so that the mean arrival of the top's registers meets that of the
 slices' registers, and with it the die's mean, from which the port budgets
-count (``flow/top/clock_align.tcl``; timed flat in run 06: 380.2 against
-380.0 ps at SS, 234.1 against 242.4 ps at FF). A chip that times the block
+count (``flow/top/clock_align.tcl``). Timed flat in release 1.1 (flat_09,
+func mode), the top's registers' mean arrival is 389.3 ps against the die's
+382.9 ps at SS, and 243.8 against 243.7 ps at FF. A chip that times the block
 flat should find the ports' reference there.
 
 Reset

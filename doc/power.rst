@@ -8,7 +8,8 @@ of each level and the split of the drop limit: 3% per rail at 1.25 times the
 virus power, which is 2.4% at the virus power, shared as 2.0% for the top and
 0.4% for the slice. This note gives the results of ``make signoff`` in a
 clean checkout, runs 08 (run records Slice, whole sign-off run 08 and Top,
-whole sign-off run 08). The slice's layout is that of run 03, and the top's
+whole sign-off run 08), which the release run 09 of release 1.1 repeated
+with equal layouts and figures. The slice's layout is that of run 03, and the top's
 drop equals that of release 1.0 (runs 06) to 0.001%, at the same places:
 the top of run 08 differs from release 1.0's by the two RTL mends and the
 window ECO's cell swaps, and each rail's worst point lies at the middle of a

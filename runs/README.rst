@@ -98,6 +98,9 @@ closure_08        top    routed  +1.4      not read  +2.02     4,147     0      
 signoff_slice_08  slice  routed  +15.3     0.00      +8.0      525       0         33,376      235a96e
 signoff_top_08    top    routed  +1.4      0.00      +2.0      4,147     0         172,273     5222c3a
 flat_08           both   routed  +1.9      0.00      +0.7      n/a       n/a       n/a         5222c3a
+signoff_slice_09  slice  routed  +15.3     0.00      +8.0      525       0         33,376      341dbaa
+signoff_top_09    top    routed  +1.4      0.00      +2.0      4,147     0         172,273     341dbaa
+flat_09           both   routed  +1.9      0.00      +0.7      n/a       n/a       n/a         341dbaa
 ================  =====  ======  ========  ========  ========  ========  ========  ==========  =======
 
 The ``closure_03`` rows were laid out from working copies between commits
@@ -184,3 +187,9 @@ commit 235a96e, and the top's from commit 9e43b28 on; the checkout moved to
 commit 696e589 during the top's window ECO and to 5222c3a during the top's
 sign-off run, each a change of ``signoff/pending`` alone
 (``signoff_top_08.rst``). Both levels pass.
+
+Runs 09 (``signoff_*_09``) are the release run of the mended design:
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+341dbaa (tag ``v1.1``), 12 threads for the layouts, all 23 steps at that
+one commit. Both levels pass, the record check included, and the routed
+DEFs equal run 08's.
