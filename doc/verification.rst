@@ -118,7 +118,13 @@ pad_pair          a second pad command offered in the cycle after the  L4
                   first is taken, one cycle later, and behind a
                   running pad with a one-beat packet between, held
                   until the first's completion word, both pads run
-                  in full and both words in order
+                  in full and both words in order; then six pads,
+                  each finishing inside a stream of configuration,
+                  unknown-opcode and short packets that starts 0 to
+                  5 cycles after its last write data beat, every
+                  packet reported, the completion word among the
+                  packets' words as the interface note allows, and
+                  no command beat held 32 cycles
 ================  ===================================================  ======================
 
 A short four-state run of the same testbench (``make xcheck``) checks that no
@@ -242,6 +248,27 @@ and so does the late word. The status checker lets words whose events lie up
 to eight cycles apart leave in either order as well, so no run fails on the
 swap, and the mutant survives.
 
+The other status mutant, bit 2 of the offered occupancy stuck at 1 where one
+is added to it (``zpad_status.sv`` line 72, number 1 of the draws of runs 07
+and 08), acts
+only in a cycle in which a packet closes, a completion word is offered and no
+status word leaves. The occupancy then reads four too high, the room never
+comes back, and the command input holds the next closing beat for good. The
+completion word is offered in the cycle after the pad command finishes, and
+no run closed a packet there. The second part of the ``pad_pair`` run does:
+in two of its six pads a packet closes in that cycle with no word leaving,
+and the run fails if none does. It counts those pads at the ports. In a copy
+of the bench under ``build/`` (not kept, since sign-off refuses a bench that
+reaches inside the design) a probe of ``status_reserve`` and
+``finish_valid`` counted the same pads. A copy of the RTL with the mutant
+fails the run at the first of them, where the command input holds a beat
+for 32 cycles, and so does a copy with bit 2 of the sum stuck at 1. The
+sign-off command takes at most twelve runs, so this part was added to
+``pad_pair`` rather than made a run of its own. With it, ``make bench-top``
+catches the mutant in ``pad_pair`` and 29 of 30 mutants and 18 of 20
+control mutants of the same draw, coverage 99.5% of lines and 99.3% of
+branches.
+
 The slice's sign-off run of ``make signoff`` (run record Slice, whole sign-off
 run 02) drew four survivors of its own: the three below and bit 4 of entry
 4's beat column, which the earlier table left out. The slice bench
@@ -321,6 +348,11 @@ stuck at 1                                 and order)         cycle late, or aft
                                                               allows for a packet that closes in
                                                               the cycle after a pad command
                                                               finishes
+``zpad_status.sv:72``, bit 2 of the        killed by          a packet closes in the cycle in which
+offered occupancy stuck at 1 in its sum    ``pad_pair``       a completion word is offered, with no
+                                                              word leaving, the occupancy counts
+                                                              four too many and the command input
+                                                              stalls
 ``zpad_row_output.sv:58``, the lane        killed by the      the turn is not reset, so from all ones
 turn's reset removed                       slice bench        lane 1's rows leave first, which the top
                                            (``corner``)       hides and the row order check catches

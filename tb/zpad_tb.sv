@@ -254,7 +254,7 @@ module zpad_tb;
   int      seen_finished = 0;
   longint  pad_samples [int];   // guard samples written by each finished pad, by tag
 
-  function automatic void send_config(config_t c);
+  function automatic void send_config(config_t c, int delay = 0);
     packet_t packet;
     packet.kind = config_is_valid(c) ? CONFIGURATION : DROPPED;
     packet.settings = c;
@@ -262,7 +262,8 @@ module zpad_tb;
     packet.pad_like = 1'b0;
     packets.push_back(packet);
     for (int beat = 0; beat < 10; beat++) begin
-      command.push(config_beat(c, beat), beat == 9, packets.size() - 1, beat == 0, beat == 9);
+      command.push(config_beat(c, beat), beat == 9, packets.size() - 1, beat == 0, beat == 9,
+                   beat == 0 ? delay : 0);
     end
   endfunction
 
@@ -387,6 +388,28 @@ module zpad_tb;
           taken_edge[packet.tag] = edges;
           word_due = packet.tag;
         end
+      end
+    end
+  end
+
+  // STATUS OVERLAP
+  // Sampled at the rising edge, so that both stamps count in the cycles of the handshakes: a
+  // closing beat by the edge at which it was taken, a status word by the edge at which it left.
+  bit     overlap_watch = 1'b0;
+  longint closed_stamps [$];
+  longint status_stamps [$];
+  int     words_before_completion = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && armed && overlap_watch) begin
+      if (command.accepted && command.accepted_beat.closes) begin
+        closed_stamps.push_back(command.accepted_cycle);
+      end
+      if (m_axis_sts_tvalid && m_axis_sts_tready) begin
+        if (m_axis_sts_tdata[31:28] == 4'd2) begin
+          words_before_completion = status_stamps.size();
+        end
+        status_stamps.push_back(cycle);
       end
     end
   end
@@ -1048,6 +1071,158 @@ module zpad_tb;
     end
   endtask
 
+  // A pad command that finishes inside a stream of the packets that the interface takes during a
+  // pad. The stream starts offset cycles after the pad's last write data beat, whose response
+  // follows 20 cycles later. Around the finish its packets close at most four cycles apart, so
+  // over six offsets some packet closes in the cycle after the pad finishes, with no status word
+  // leaving in that cycle.
+  localparam int OVERLAP_OFFSETS    = 6;
+  localparam int OVERLAP_PAD_LIMIT  = 60000;
+  localparam int OVERLAP_HELD_LIMIT = 32;
+
+  int overlap_hits = 0;
+
+  // Every packet and the completion word reported, the command input never stuck, and the
+  // completion word placed among the packets' words as the interface note allows
+  task automatic overlap_settle(int tag, output bit stuck);
+    longint finish;
+    int     waited;
+    int     held;
+    int     closed_before;
+    int     closed_after;
+    bit     overlapped;
+    bit     word_left;
+    string  closes;
+    string  note;
+    stuck = 1'b0;
+    waited = 0;
+    held = 0;
+    @(posedge clk);
+    while (!(command.idle() && !writes.running && status.settled() && !command.accepted)) begin
+      held = (s_axis_cmd_tvalid && !s_axis_cmd_tready) ? held + 1 : 0;
+      if (held == OVERLAP_HELD_LIMIT) begin
+        fail($sformatf("command input held a beat %0d cycles behind pad %0d, status stream ready",
+                       held, tag));
+        stuck = 1'b1;
+        return;
+      end
+      if (waited == OVERLAP_PAD_LIMIT) begin
+        fail($sformatf("pad %0d and its packets did not finish within %0d cycles (%0d words due)",
+                       tag, OVERLAP_PAD_LIMIT, status.expected.size()));
+        stuck = 1'b1;
+        return;
+      end
+      @(posedge clk);
+      waited++;
+    end
+    overlap_watch = 1'b0;
+
+    // A pad finishes two cycles after its last write response
+    finish = writes.finished_cycle + 2;
+    closed_before = 0;
+    closed_after = 0;
+    overlapped = 1'b0;
+    closes = "";
+    foreach (closed_stamps[i]) begin
+      closes = $sformatf("%s %0d", closes, closed_stamps[i] - writes.finished_cycle);
+      if (closed_stamps[i] <= finish) begin
+        closed_before++;
+      end else if (closed_stamps[i] > finish + 1) begin
+        closed_after++;
+      end else begin
+        overlapped = 1'b1;
+      end
+    end
+    if (status_stamps.size() != closed_stamps.size() + 1) begin
+      fail($sformatf("%0d status words around pad %0d for %0d packets and its completion",
+                     status_stamps.size(), tag, closed_stamps.size()));
+    end
+    if (words_before_completion < closed_before
+        || words_before_completion > closed_stamps.size() - closed_after) begin
+      fail($sformatf("pad %0d's completion word left after %0d packet words, %0d to %0d due", tag,
+                     words_before_completion, closed_before, closed_stamps.size() - closed_after));
+    end
+    word_left = 1'b0;
+    foreach (status_stamps[i]) begin
+      word_left |= status_stamps[i] == finish + 1;
+    end
+    note = "";
+    if (overlapped) begin
+      note = ", one in the cycle after the finish";
+    end
+    if (overlapped && !word_left) begin
+      overlap_hits++;
+    end
+    $display("pad %0d: packets closed at%s from its last write response, completion after %0d%s",
+             tag, closes, words_before_completion, note);
+  endtask
+
+  task automatic run_status_overlap();
+    config_t     near;
+    config_t     far;
+    config_t     first;
+    config_t     second;
+    logic [63:0] short_data [$];
+    logic        short_last [$];
+    int          tag;
+    int          waited;
+    bit          stuck;
+    near = small_config(0, 64'h0);
+    far = small_config(0, 64'h10_0000);
+    send_config(near);
+    wait_settled(200, "first configuration");
+
+    for (int offset = 0; offset < OVERLAP_OFFSETS; offset++) begin
+      tag = 120 + offset;
+      send_pad(tag);
+
+      // Last write data beat of the pad
+      waited = 0;
+      @(negedge clk);
+      while (!(writes.running && writes.tag == tag && writes.samples == guard_samples(near))) begin
+        if (waited == OVERLAP_PAD_LIMIT) begin
+          fail($sformatf("pad %0d did not write its guard samples within %0d cycles", tag,
+                         OVERLAP_PAD_LIMIT));
+          return;
+        end
+        @(negedge clk);
+        waited++;
+      end
+
+      // Configurations, unknown opcodes and short configurations back to back. Each pad takes
+      // the configuration that closed the stream before it.
+      closed_stamps.delete();
+      status_stamps.delete();
+      words_before_completion = -1;
+      overlap_watch = 1'b1;
+      first = offset % 2 == 0 ? near : far;
+      second = offset % 2 == 0 ? far : near;
+      short_data = '{config_beat(first, 0), config_beat(first, 1), config_beat(first, 2)};
+      short_last = '{1'b0, 1'b0, 1'b1};
+      send_config(first, offset);
+      for (int pair = 0; pair < 2; pair++) begin
+        send_malformed('{64'h7000_0000_0000_0000}, '{1'b1}, 3);
+        send_malformed(short_data, short_last, 1);
+      end
+      send_config(second);
+      send_malformed('{64'h7000_0000_0000_0000}, '{1'b1}, 3);
+      overlap_settle(tag, stuck);
+      if (stuck) begin
+        return;
+      end
+    end
+
+    // The command input still takes a packet after the last pad
+    send_config(near);
+    wait_settled(200, "configuration after the sweep");
+
+    $display("status_overlap: %0d of %0d pads had a packet close in the cycle after they finished",
+             overlap_hits, OVERLAP_OFFSETS);
+    if (overlap_hits == 0) begin
+      fail("no packet closed in the cycle after a pad finished");
+    end
+  endtask
+
   task automatic run_slow_id();
     memory.slow_id = 1;
     memory.slow_extra = 400;
@@ -1095,7 +1270,10 @@ module zpad_tb;
       "stale":        run_stale();
       "tables":       run_tables();
       "aw_after_w":   run_aw_after_w();
-      "pad_pair":     run_pad_pair();
+      "pad_pair": begin
+        run_pad_pair();
+        run_status_overlap();
+      end
       "xcheck":       run_xcheck();
       default:        fail($sformatf("unknown test %s", test));
     endcase
